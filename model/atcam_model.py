@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 # SIZES
-STASH_ENTRIES = 32
+STASH_ENTRIES = 40
 WAYS = 4
 BUCKETS = 128
 POSITIONS = 14

@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from atcam_model import (  # noqa: E402
     BANK_FULL, BANKS, BUCKETS, EMPTY_ID, KEY_BITS, KEY_MASK, OCCUPIED, OK, POSITIONS,
-    REGION_ENTRIES, RESERVED_ID, Atcam, Rule, bit,
+    REGION_ENTRIES, RESERVED_ID, STASH_ENTRIES, Atcam, Rule, bit,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -107,12 +107,12 @@ class RuleSet:
 
     def fill_bank_zero(self):
         # Buckets A and B overflow into the stash and the loose rules fill it
-        # to exactly 32, so the next rule for A, B or the stash is refused.
+        # exactly, so the next rule for A, B or the stash is refused.
         rng = self.rng
         hot = rng.sample(range(BUCKETS), 2)
         base = value_in_bucket(rng, self.positions[0], hot[0])
         self.hot_base = base
-        plan = ["a_common"] * 7 + ["a"] * 7 + ["b"] * 12 + ["loose"] * 14
+        plan = ["a_common"] * 7 + ["a"] * 7 + ["b"] * 12 + ["loose"] * (STASH_ENTRIES - 18)
         rng.shuffle(plan)
         for kind in plan:
             if kind == "a_common":

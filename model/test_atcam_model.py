@@ -3,7 +3,7 @@ import pytest
 from atcam_model import (
     ABORTED, ADDR_COMMAND, ADDR_POSITION, ADDR_RESULT, ADDR_STASH_COUNT, ADDR_STATUS,
     ADDR_THRESHOLD, ADDR_VERSION, BANK_FULL, BUSY, EMPTY_ID, KEY_MASK, OCCUPIED, OK,
-    RESERVED_ID, SPARE_REGION, Ack, Atcam, Bank, Rule, bucket_index, fits, reset_positions,
+    RESERVED_ID, SPARE_REGION, STASH_ENTRIES, Ack, Atcam, Bank, Rule, bucket_index, fits, reset_positions,
 )
 
 ALL_CARE = KEY_MASK
@@ -108,7 +108,7 @@ def test_bank_full():
     bank = Bank()
     for n in range(4):
         bank.insert(rule_in_bucket_zero(n, n))
-    for n in range(32):
+    for n in range(STASH_ENTRIES):
         assert bank.insert(loose_rule(n, 100 + n)) == Ack(False, True, n)
     assert not bank.overflow
 
@@ -139,9 +139,9 @@ def test_clear_and_reset():
         bank.write_position(index, position)
     for n in range(4):
         bank.insert(Rule(value=0, mask=ALL_CARE, id=n))
-    for n in range(33):
+    for n in range(STASH_ENTRIES + 1):
         bank.insert(loose_rule(n, 100 + n))
-    assert bank.overflow and bank.stash_count == 32 and not bank.empty
+    assert bank.overflow and bank.stash_count == STASH_ENTRIES and not bank.empty
 
     bank.clear()
     assert bank.empty
@@ -237,11 +237,11 @@ def test_bank_full_leaves_mirror_untouched():
     top = Atcam()
     for n in range(4):
         top.insert_rule(n, rule_in_bucket_zero(n, n))
-    for n in range(32):
+    for n in range(STASH_ENTRIES):
         top.insert_rule(100 + n, loose_rule(n, 100 + n))
     assert top.insert_rule(200, rule_in_bucket_zero(60, 60)) == BANK_FULL
     assert not top.store.occupied(200)
-    assert top.result() == (31 << 5) | (1 << 4) | (BANK_FULL << 1) | 1
+    assert top.result() == ((STASH_ENTRIES - 1) << 5) | (1 << 4) | (BANK_FULL << 1) | 1
     assert top.banks[0].overflow
     assert top.trigger(0)
 
@@ -300,9 +300,13 @@ def test_migration_skips_empty_and_keeps_order():
     assert [rule.id for rule in top.banks[3].ways[0]] == [43, 41, 40, 42]
 
 
+SPREAD_RULES = STASH_ENTRIES + 8
+
+
 def spread_region_zero(top):
-    # values n << 4 give 40 different buckets at the reset positions
-    for n in range(40):
+    # values n << 4 give different buckets at the reset positions, and there
+    # are more of them than one bucket and the stash can hold
+    for n in range(SPREAD_RULES):
         top.insert_rule(n, Rule(value=n << 4, mask=ALL_CARE, id=n))
 
 
@@ -311,7 +315,7 @@ def test_migration_abort():
     spread_region_zero(top)
     before = list(top.banks[0].rules())
 
-    # positions 20 to 33 are zero in every value, so all 40 rules share bucket 0
+    # positions 20 to 33 are zero in every value, so all rules share bucket 0
     for index in range(14):
         top.write_position(3, index, 20 + index)
     assert top.migrate(0) == ABORTED
@@ -335,21 +339,21 @@ def test_abort_then_retry():
     assert top.migrate(0) == OK
     assert top.region_map == [3, 1, 2, 0]
     assert top.banks[3].stash_count == 0
-    assert sum(1 for _ in top.banks[3].rules()) == 40
+    assert sum(1 for _ in top.banks[3].rules()) == SPREAD_RULES
 
 
 def test_refused_rule_missing_after_rehash():
     top = Atcam()
     for n in range(4):
         top.insert_rule(n, rule_in_bucket_zero(n, n))
-    for n in range(32):
+    for n in range(STASH_ENTRIES):
         top.insert_rule(100 + n, loose_rule(n, 100 + n))
     assert top.insert_rule(300, rule_in_bucket_zero(60, 60)) == BANK_FULL
     for index in range(14):
         top.write_position(3, index, 40 + index)
     assert top.migrate(0) == OK
     assert top.search(60 << 20) == (0, 0)
-    assert sum(1 for _ in top.banks[3].rules()) == 36
+    assert sum(1 for _ in top.banks[3].rules()) == 4 + STASH_ENTRIES
 
 
 # REVIEW CASES S1 TO S4
@@ -460,7 +464,7 @@ def test_overflow_raises_trigger():
     top.write(ADDR_THRESHOLD, 63)
     for n in range(4):
         top.insert_rule(1024 + n, rule_in_bucket_zero(n, n))
-    for n in range(32):
+    for n in range(STASH_ENTRIES):
         top.insert_rule(1100 + n, loose_rule(n, 100 + n))
     assert top.read(ADDR_STATUS) >> 4 & 0xF == 0
     top.insert_rule(1200, loose_rule(99, 99))
