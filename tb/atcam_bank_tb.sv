@@ -1,0 +1,535 @@
+// Self-checking testbench of one bank partition at its own ports.
+module atcam_bank_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import atcam_tb_pkg::*;
+
+  localparam int LATENCY = 8;
+  localparam int HISTORY = 32;
+
+  // PINS
+  logic clk;
+  logic rst_n;
+  logic scan_en;
+  logic [2:0] scan_in;
+  logic [2:0] scan_out;
+  logic key_valid;
+  logic [127:0] key_data;
+  logic res_valid;
+  logic res_hit;
+  logic [15:0] res_id;
+  logic cfg_valid;
+  logic [3:0] cfg_addr;
+  logic [6:0] cfg_data;
+  logic cfg_clear;
+  logic ins_valid;
+  logic [127:0] ins_value;
+  logic [127:0] ins_mask;
+  logic [15:0] ins_id;
+  logic ack_valid;
+  logic ack_full;
+  logic ack_stash;
+  logic [5:0] ack_slot;
+  logic [5:0] sts_stash_count;
+  logic sts_overflow;
+  logic sts_empty;
+
+  atcam_bank dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .key_valid       (key_valid),
+    .key_data        (key_data),
+    .res_valid       (res_valid),
+    .res_hit         (res_hit),
+    .res_id          (res_id),
+    .cfg_valid       (cfg_valid),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .cfg_clear       (cfg_clear),
+    .ins_valid       (ins_valid),
+    .ins_value       (ins_value),
+    .ins_mask        (ins_mask),
+    .ins_id          (ins_id),
+    .ack_valid       (ack_valid),
+    .ack_full        (ack_full),
+    .ack_stash       (ack_stash),
+    .ack_slot        (ack_slot),
+    .sts_stash_count (sts_stash_count),
+    .sts_overflow    (sts_overflow),
+    .sts_empty       (sts_empty)
+  );
+
+  // STATE
+  string test_name;
+  int seed;
+  int errors;
+  real period_ns;
+  longint cycle;
+  random_source rng;
+  bank_model model;
+  bit keys_on;
+  bit in_reset;
+  logic [127:0] target_value [$];
+  logic [127:0] target_mask [$];
+  bit hist_valid [HISTORY];
+  logic [127:0] hist_key [HISTORY];
+  int hist_sure [HISTORY];
+  longint keys_sent;
+  longint results_seen;
+  longint hits_seen;
+  longint first_key_cycle;
+  longint first_result_cycle;
+
+  // insert requests and their expected responses, in order
+  logic [127:0] request_value [$];
+  logic [127:0] request_mask [$];
+  logic [15:0] request_id [$];
+  longint pending_cycle [$];
+  bit pending_full [$];
+  bit pending_stash [$];
+  int pending_slot [$];
+  logic [6:0] pending_index [$];
+  int ack_latency;
+  longint acks_seen;
+  longint fulls_seen;
+
+  // position writes waiting to go out
+  int config_addr [$];
+  int config_data [$];
+  bit clear_request;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("MISMATCH at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // CLOCK
+  initial begin
+    period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // SEARCH CHECK
+  function automatic void check_result();
+    longint key_cycle;
+    int slot;
+    int best;
+    bit correct;
+    key_cycle = cycle - LATENCY;
+    if (key_cycle < 1)
+      return;
+    slot = int'(key_cycle % HISTORY);
+    if (!in_reset && ($isunknown(res_valid) || $isunknown(res_hit) || $isunknown(res_id) || $isunknown(ack_valid))) begin
+      fail($sformatf("control output unknown: res_valid %b res_hit %b res_id %h ack_valid %b", res_valid, res_hit,
+                     res_id, ack_valid));
+      return;
+    end
+    // latency assertion: a result exactly 8 cycles after every key
+    if (hist_valid[slot] !== (res_valid === 1'b1))
+      fail($sformatf("latency: key valid %b in cycle %0d, res_valid %b in cycle %0d", hist_valid[slot], key_cycle,
+                     res_valid, cycle));
+    if (res_valid !== 1'b1) begin
+      if (res_hit !== 1'b0 || res_id !== 16'h0)
+        fail($sformatf("idle result not zero: hit %b id %h", res_hit, res_id));
+      return;
+    end
+    results_seen++;
+    if (first_result_cycle < 0)
+      first_result_cycle = cycle;
+    if (!hist_valid[slot])
+      return;
+    best = hist_sure[slot];
+    if (res_hit === 1'b1) begin
+      hits_seen++;
+      correct = int'(res_id) == best || (int'(res_id) < best && model.may_meet(hist_key[slot], key_cycle, res_id));
+    end else begin
+      correct = best == NO_HIT && res_id === 16'h0;
+    end
+    if (!correct)
+      fail($sformatf("search key %h (cycle %0d): got hit %b id %h, expected %s", hist_key[slot], key_cycle, res_hit,
+                     res_id, best == NO_HIT ? "miss" : $sformatf("id %h", best[15:0])));
+  endfunction
+
+  // ACK CHECK
+  function automatic void check_ack();
+    longint latency;
+    if (ack_valid !== 1'b1)
+      return;
+    if (pending_cycle.size() == 0) begin
+      fail("ack with no insert outstanding");
+      return;
+    end
+    latency = cycle - pending_cycle[0];
+    if (ack_latency < 0) begin
+      ack_latency = int'(latency);
+      $display("ack latency %0d cycles", ack_latency);
+      if (ack_latency < 1 || ack_latency > 8)
+        fail($sformatf("ack latency %0d outside 1 to 8", ack_latency));
+    end else if (latency != longint'(ack_latency)) begin
+      fail($sformatf("ack after %0d cycles, first insert took %0d", latency, ack_latency));
+    end
+    acks_seen++;
+    if (ack_full !== pending_full[0])
+      fail($sformatf("ack_full %b, expected %b (insert of cycle %0d)", ack_full, pending_full[0], pending_cycle[0]));
+    if (pending_full[0]) begin
+      fulls_seen++;
+      if (ack_slot !== 6'd0)
+        fail($sformatf("ack_slot %0d on bank-full, expected 0", ack_slot));
+    end else begin
+      if (ack_stash !== pending_stash[0] || ack_slot !== 6'(pending_slot[0]))
+        fail($sformatf("insert of cycle %0d placed in %s %0d, expected %s %0d", pending_cycle[0],
+                       ack_stash ? "stash slot" : "way", ack_slot, pending_stash[0] ? "stash slot" : "way",
+                       pending_slot[0]));
+      model.mark_seen(pending_stash[0], pending_slot[0], pending_index[0], cycle);
+    end
+    void'(pending_cycle.pop_front());
+    void'(pending_full.pop_front());
+    void'(pending_stash.pop_front());
+    void'(pending_slot.pop_front());
+    void'(pending_index.pop_front());
+  endfunction
+
+  function automatic void drive_inputs();
+    int slot;
+    int pick;
+    bit full;
+    bit stash;
+    int stash_slot;
+    logic [6:0] index;
+    logic [127:0] key;
+    bit valid;
+
+    // key
+    slot = int'(cycle % HISTORY);
+    valid = keys_on && !in_reset;
+    key = rng.bits128();
+    if (valid && target_value.size() > 0 && rng.below(4) != 0) begin
+      pick = int'(rng.below(target_value.size()));
+      key = target_value[pick] ^ (rng.bits128() & ~target_mask[pick]);
+    end
+    hist_valid[slot] = valid;
+    hist_key[slot] = key;
+    hist_sure[slot] = valid ? model.sure_best(key, cycle) : NO_HIT;
+    if (valid) begin
+      keys_sent++;
+      if (first_key_cycle < 0)
+        first_key_cycle = cycle;
+    end
+    key_valid <= valid;
+    key_data <= key;
+
+    // insert
+    ins_valid <= 0;
+    if (request_value.size() > 0 && !in_reset) begin
+      ins_valid <= 1;
+      ins_value <= request_value[0];
+      ins_mask <= request_mask[0];
+      ins_id <= request_id[0];
+      model.insert(request_value[0], request_mask[0], request_id[0], cycle, full, stash, stash_slot, index);
+      target_value.push_back(request_value[0]);
+      target_mask.push_back(request_mask[0]);
+      pending_cycle.push_back(cycle);
+      pending_full.push_back(full);
+      pending_stash.push_back(stash);
+      pending_slot.push_back(stash_slot);
+      pending_index.push_back(index);
+      void'(request_value.pop_front());
+      void'(request_mask.pop_front());
+      void'(request_id.pop_front());
+    end
+
+    // position write and clear
+    cfg_valid <= 0;
+    cfg_clear <= 0;
+    if (config_addr.size() > 0) begin
+      cfg_valid <= 1;
+      cfg_addr <= 4'(config_addr[0]);
+      cfg_data <= 7'(config_data[0]);
+      if (config_addr[0] < 14)
+        model.positions[config_addr[0]] = 7'(config_data[0]);
+      void'(config_addr.pop_front());
+      void'(config_data.pop_front());
+    end else if (clear_request) begin
+      cfg_clear <= 1;
+      clear_request = 0;
+      model.clear();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    check_result();
+    check_ack();
+    cycle = cycle + 1;
+    drive_inputs();
+  end
+
+  // TASKS
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic request(input logic [127:0] value, input logic [127:0] mask, input logic [15:0] id);
+    request_value.push_back(value);
+    request_mask.push_back(mask);
+    request_id.push_back(id);
+  endtask
+
+  // Waits for every insert to be answered and the status outputs to settle.
+  task automatic settle();
+    while (request_value.size() > 0 || pending_cycle.size() > 0 || config_addr.size() > 0 || clear_request)
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  task automatic check_status();
+    settle();
+    if (sts_stash_count !== 6'(model.stash_count()))
+      fail($sformatf("sts_stash_count %0d, expected %0d", sts_stash_count, model.stash_count()));
+    if (sts_overflow !== model.overflow)
+      fail($sformatf("sts_overflow %b, expected %b", sts_overflow, model.overflow));
+    if (sts_empty !== model.empty())
+      fail($sformatf("sts_empty %b, expected %b", sts_empty, model.empty()));
+  endtask
+
+  // Keys stop around a clear or a position write, whose exact edge the
+  // bank does not fix for keys already in flight.
+  task automatic quiet_clear();
+    keys_on = 0;
+    settle();
+    wait_cycles(LATENCY + 2);
+    clear_request = 1;
+    settle();
+    target_value.delete();
+    target_mask.delete();
+    keys_on = 1;
+  endtask
+
+  task automatic quiet_positions(input positions_t positions);
+    keys_on = 0;
+    settle();
+    wait_cycles(LATENCY + 2);
+    for (int i = 0; i < 14; i++) begin
+      config_addr.push_back(i);
+      config_data.push_back(int'(positions[i]));
+    end
+    settle();
+    keys_on = 1;
+  endtask
+
+  function automatic logic [127:0] need_mask(positions_t positions);
+    logic [127:0] mask;
+    mask = '0;
+    for (int i = 0; i < 14; i++)
+      mask[positions[i]] = 1;
+    return mask;
+  endfunction
+
+  // TESTS
+
+  task automatic test_alloc();
+    positions_t positions;
+    logic [127:0] need;
+    logic [127:0] value;
+    check_status();
+    need = need_mask(model.positions);
+
+    // ways before stash, non-fitting rules straight to the stash
+    request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask(need, 1), 16'd100);
+    request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask(need, 1), 16'd101);
+    request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask('0, 1) & ~need, 16'd102);
+    request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask(need, 1), 16'd103);
+    request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask(need, 1), 16'd104);
+    for (int n = 0; n < STASH_ENTRIES + 2; n++)
+      request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask(need, 1), 16'(200 + n));
+    check_status();
+    if (fulls_seen != 3)
+      fail($sformatf("%0d bank-full responses, expected 3", fulls_seen));
+
+    // clear, then the same bucket again from way 0
+    quiet_clear();
+    check_status();
+    request(steer_value(rng.bits128(), model.positions, 7'd3), need, 16'd300);
+    request(rng.bits128(), '0, 16'd301);
+    check_status();
+
+    // new positions; index 14 and 15 writes are ignored
+    quiet_clear();
+    positions = spread_positions_local(21, 7);
+    quiet_positions(positions);
+    config_addr.push_back(14);
+    config_data.push_back(99);
+    config_addr.push_back(15);
+    config_data.push_back(98);
+    settle();
+    need = need_mask(positions);
+    for (int n = 0; n < 12; n++) begin
+      value = steer_value(rng.bits128(), positions, 7'(n % 3));
+      request(value, rng.sparse_mask(need, 1), 16'(400 + n));
+    end
+    check_status();
+    wait_cycles(50);
+  endtask
+
+  function automatic positions_t spread_positions_local(int first, int step);
+    positions_t positions;
+    for (int i = 0; i < 14; i++)
+      positions[i] = 7'((first + step * i) % 128);
+    return positions;
+  endfunction
+
+  task automatic test_search();
+    logic [127:0] need;
+    logic [127:0] base;
+    need = need_mask(model.positions);
+    base = steer_value(rng.bits128(), model.positions, 7'd44);
+
+    // overlapping rules on one bucket, ways and stash, lowest id first wins
+    request(base, need, 16'd500);
+    request(base, need | 128'hff00, 16'd20);
+    request(base, need | (128'hf << 64), 16'd700);
+    request(base, need, 16'd600);
+    request(base, need, 16'd10);
+    request(base, '0, 16'd900);
+    request(base, need, 16'd5);
+    request(base ^ (128'h1 << 100), need | (128'h1 << 100), 16'd1);
+    settle();
+    wait_cycles(200);
+
+    // stash rule lower than every way rule, and a way rule lower than the stash
+    quiet_clear();
+    request(base, need, 16'd50);
+    request(base, need, 16'd40);
+    request(base, need, 16'd60);
+    request(base, need, 16'd70);
+    request(base, need | 128'h1 << 120, 16'd30);
+    request(base, need, 16'd80);
+    settle();
+    wait_cycles(200);
+    quiet_clear();
+    request(rng.bits128(), '0, 16'd3);
+    request(base, need, 16'd2);
+    settle();
+    wait_cycles(100);
+    quiet_clear();
+    wait_cycles(100);
+  endtask
+
+  task automatic test_random();
+    positions_t positions;
+    logic [127:0] need;
+    logic [127:0] value;
+    int action;
+    need = need_mask(model.positions);
+    for (int round = 0; round < 60; round++) begin
+      action = int'(rng.below(20));
+      if (action == 0) begin
+        quiet_clear();
+        check_status();
+      end else if (action == 1) begin
+        quiet_clear();
+        for (int i = 0; i < 14; i++)
+          positions[i] = 7'(rng.below(128));
+        quiet_positions(positions);
+        need = need_mask(positions);
+      end else if (action < 5) begin
+        check_status();
+      end else begin
+        for (int n = int'(rng.below(8)); n >= 0; n--) begin
+          value = steer_value(rng.bits128(), model.positions, 7'(rng.below(5)));
+          case (rng.below(4))
+            0: request(value, rng.sparse_mask('0, 1), 16'(rng.below(65535)));
+            1: request(value, rng.sparse_mask(need, 3), 16'(rng.below(300)));
+            default: request(value, rng.sparse_mask(need, 1), 16'(rng.below(65535)));
+          endcase
+        end
+        wait_cycles(int'(rng.below(12)));
+      end
+    end
+    check_status();
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    cycle = 0;
+    keys_on = 0;
+    in_reset = 1;
+    keys_sent = 0;
+    results_seen = 0;
+    hits_seen = 0;
+    first_key_cycle = -1;
+    first_result_cycle = -1;
+    ack_latency = -1;
+    acks_seen = 0;
+    fulls_seen = 0;
+    clear_request = 0;
+    for (int i = 0; i < HISTORY; i++)
+      hist_valid[i] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "alloc";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(longint'(seed) * 7919 + 3);
+    model = new();
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    key_valid = 0;
+    key_data = '0;
+    cfg_valid = 0;
+    cfg_addr = '0;
+    cfg_data = '0;
+    cfg_clear = 0;
+    ins_valid = 0;
+    ins_value = '0;
+    ins_mask = '0;
+    ins_id = '0;
+    wait_cycles(6);
+    @(posedge clk);
+    rst_n <= 1;
+    in_reset = 0;
+    wait_cycles(2);
+    keys_on = 1;
+
+    case (test_name)
+      "alloc": test_alloc();
+      "search": test_search();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    keys_on = 0;
+    settle();
+    wait_cycles(LATENCY + 4);
+    if (first_key_cycle >= 0 && first_result_cycle >= 0)
+      $display("FIGURE bank_latency_cycles %0d", first_result_cycle - first_key_cycle);
+    else
+      fail("no search result seen");
+    $display("searches %0d, results %0d, hits %0d, acks %0d, bank-full %0d", keys_sent, results_seen, hits_seen,
+             acks_seen, fulls_seen);
+    if (errors > 0) begin
+      $error("%0d mismatches", errors);
+      $display("BENCH FAIL %s", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(200000.0);
+    $error("watchdog: run exceeded 200 us");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

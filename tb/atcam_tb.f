@@ -1,0 +1,5 @@
+-y rtl
+-y views
++libext+.sv+.v
+tb/atcam_tb_pkg.sv
+tb/atcam_tb.sv
