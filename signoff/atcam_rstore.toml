@@ -1,0 +1,77 @@
+include = "signoff/atcam_rstore.limits.toml"
+design = "designs/atcam_rstore.json"
+
+[files]
+synth = "build/atcam_rstore/synth.v"
+def = "build/atcam_rstore/final.def"
+gds = "build/atcam_rstore/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/atcam_rstore_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atcam_rstore_shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's floorplan in the port budget notes (doc/budgets.rst).
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = "ins_*"
+modes = ["func"]
+output_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+# The kit's model ORs writes, so the project's own behavioural model stands in for it.
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.v"]
+
+# The top bench simulates the banks around the rule store, so their memory needs its model.
+[[macro]]
+name = "ram_1r1w_128x64"
+model = ["views/ram_1r1w_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chain is stitched after global placement"
