@@ -141,7 +141,6 @@ module atcam (
   // SOUTH BAND BUSES
   // Eastbound index c is the input of column c (0 is the register file),
   // westbound index c is the output of column c (4 is the rule store).
-  logic         rst_chain [5];
   logic [3:0]   cfg_valid_bus [5];
   logic [3:0]   cfg_clear_bus [5];
   logic [3:0]   cfg_addr_bus [5];
@@ -185,7 +184,6 @@ module atcam (
   logic [3:0]   bank_overflow;
   logic [3:0]   bank_empty;
 
-  assign rst_chain[0] = west_rst_n;
   assign ack_valid_bus[0] = '0;
   assign ack_full_bus[0] = '0;
   assign ack_stash_bus[0] = '0;
@@ -198,8 +196,7 @@ module atcam (
     atcam_column #(.COLUMN(c)) u_column (
       .clk                (clk),
       .scan_en            (scan_en),
-      .rst_chain_in       (rst_chain[c]),
-      .rst_chain_out      (rst_chain[c+1]),
+      .core_rst_n         (west_rst_n),
       .rst_n              (bank_rst_n[c]),
       .west_cfg_valid     (cfg_valid_bus[c]),
       .west_cfg_clear     (cfg_clear_bus[c]),

@@ -9,9 +9,8 @@ module atcam_column #(
   // this column does not serve are left unread.
   /* verilator lint_off UNUSEDSIGNAL */
 
-  // RESET CHAIN
-  input  logic         rst_chain_in,
-  output logic         rst_chain_out,
+  // RESET
+  input  logic         core_rst_n,          // synchronized core reset from the west region
   output logic         rst_n,               // column, bank and K1/R1 reset
 
   // BANK CONFIGURATION, EASTBOUND
@@ -98,15 +97,17 @@ module atcam_column #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // RESET CHAIN
-  // The core reset moves east one column per cycle, so bank b leaves reset b
-  // cycles after bank 0 and misses the first b keys. Every bank is empty after
-  // a reset, so those keys still give a valid miss through bank 0.
+  // RESET REPEATER
+  // Every column takes the reset straight from the west region through one
+  // register, as the key takes K0 to K1, so every bank leaves reset before the
+  // first key after reset reaches it.
+  logic rst_repeat_n;
+
   always_ff @(posedge clk) begin
-    rst_chain_out <= rst_chain_in;
+    rst_repeat_n <= core_rst_n;
   end
 
-  assign rst_n = rst_chain_out;
+  assign rst_n = rst_repeat_n;
 
   // BANK CONFIGURATION
   // Only the strobes of this bank and the banks east of it pass here.
