@@ -1,0 +1,133 @@
+LEVELS := atcam_bank atcam_rstore atcam
+PARTITIONS := atcam_bank atcam_rstore
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# SOURCES
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+SDC_atcam_bank ?= constraints/atcam_bank_func.sdc
+SDC_atcam_rstore ?= constraints/atcam_rstore_func.sdc
+SDC_atcam ?= constraints/atcam_func.sdc
+
+# Empty keeps the RTL default.
+STASH_ENTRIES ?=
+PARAMETERS_atcam_bank := $(if $(STASH_ENTRIES),STASH_ENTRIES=$(STASH_ENTRIES))
+
+# LIBRARIES
+# SS corner, RVT first so that it sets the units and the default flavour.
+VT_FLAVOURS := RVT LVT SLVT
+lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+LIB_FILES_SLOW := $(foreach vt,$(VT_FLAVOURS),$(call lib_set,$(vt),SS))
+
+# Synthesis sees the memories. The top's layout sees the placed partitions
+# through their own views.
+MACRO_LIBS_atcam_bank := views/ram_1r1w_128x64.lib
+MACRO_LIBS_atcam_rstore := $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LIBS_atcam :=
+MACRO_LEFS_atcam_bank := views/ram_1r1w_128x64.lef
+MACRO_LEFS_atcam_rstore := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LAYOUT_LIBS_atcam_bank := $(MACRO_LIBS_atcam_bank)
+LAYOUT_LIBS_atcam_rstore := $(MACRO_LIBS_atcam_rstore)
+LAYOUT_LIBS_atcam := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_slow.lib)
+LAYOUT_LEFS_atcam_bank := $(MACRO_LEFS_atcam_bank)
+LAYOUT_LEFS_atcam_rstore := $(MACRO_LEFS_atcam_rstore)
+LAYOUT_LEFS_atcam := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+
+include $(sort $(wildcard tools/*.mk))
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates,
+# because a fresh checkout gives every file a new date. The sha256 of the
+# inputs and settings is kept beside the output in OUTPUT.sha256.
+# $(1) output, $(2) input files, $(3) settings, $(4) command
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( { sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  echo "making $(1)"; start=$$(date +%s); \
+	  rm -f $(1).sha256; \
+	  $(4) || exit 1; \
+	  echo $$sum > $(1).sha256; \
+	  echo "made $(1) in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+level_scripts = $(wildcard flow/$(1)/*.tcl)
+
+# SYNTHESIS
+# The top is built with its partitions as black boxes, so its netlist holds
+# only its own cells.
+BLACKBOXES_atcam := $(PARTITIONS)
+
+synth_inputs = $(RTL_FILES) tools/synth.tcl $(SDC_$(1)) $(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1)))
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%:
+	$(call stage,$(BUILD)/$*/synth.v,$(call synth_inputs,$*),$(SYNTH_DONT_USE) $(LIB_FILES_SLOW) $(PARAMETERS_$*),$(call synth_command,$*,$(BUILD)/$*/synth.v,$(SDC_$*),$(BLACKBOXES_$*),$(PARAMETERS_$*)))
+
+# FLOORPLAN
+# Scan flops are swapped in at the end of this stage.
+floorplan_inputs = $(BUILD)/$(1)/synth.v.sha256 $(FLOW_LIB) $(call level_scripts,$(1)) $(SDC_$(1)) \
+  $(filter-out $(BUILD)/%,$(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1))) \
+  $(filter $(BUILD)/%,$(addsuffix .sha256,$(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1))))
+
+.PHONY: floorplan $(addprefix floorplan-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
+	$(call stage,$(BUILD)/$*/floorplan.odb,$(call floorplan_inputs,$*),$(PLATFORM_DIR),$(call pnr_command,$*,flow/lib/run_floorplan.tcl,$(BUILD)/$*/floorplan.log))
+
+# PLACEMENT
+place_inputs = $(BUILD)/$(1)/floorplan.odb.sha256 $(FLOW_LIB) $(call level_scripts,$(1)) $(SDC_$(1))
+
+.PHONY: place $(addprefix place-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+$(addprefix place-,$(LEVELS)): place-%: floorplan-%
+	$(call stage,$(BUILD)/$*/place.odb,$(call place_inputs,$*),$(PNR_THREADS),$(call pnr_command,$*,flow/lib/run_place.tcl,$(BUILD)/$*/place.log))
+	@$(MAKE) --no-print-directory picture-$*
+
+# PARTITION VIEWS
+# The top places its partitions from these: an abstract LEF and a slow-corner
+# timing view of each placed partition.
+.PHONY: $(addprefix abstract-,$(PARTITIONS))
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
+	$(call stage,$(BUILD)/$*/$*.lef,$(BUILD)/$*/place.odb.sha256 flow/lib/run_abstract.tcl $(SDC_$*),slow,$(call pnr_command,$*,flow/lib/run_abstract.tcl,$(BUILD)/$*/abstract.log))
+	@cp $(BUILD)/$*/$*.lef.sha256 $(BUILD)/$*/$*_slow.lib.sha256
+
+floorplan-atcam: $(addprefix abstract-,$(PARTITIONS))
+
+# PICTURES
+# The router's database is not readable by OpenROAD, so the picture is drawn
+# from the DEF.
+.PHONY: $(addprefix picture-,$(LEVELS))
+$(addprefix picture-,$(LEVELS)): picture-%:
+	$(call stage,$(BUILD)/$*/place.png,$(BUILD)/$*/place.odb.sha256 flow/lib/picture.tcl,,env QT_QPA_PLATFORM=offscreen DESIGN=$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) STAGE=place MACRO_LEFS="$(LAYOUT_LEFS_$*)" openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1)
+
+# CHECKS
+# Floorplan and scan targets on the placed database of each level.
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: place-%
+	python3 scripts/check_floorplan.py $* --build $(BUILD)
+
+.PHONY: clean $(addprefix clean-,$(LEVELS))
+clean: $(addprefix clean-,$(LEVELS))
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf $(BUILD)/$*
+
+# LATER STAGES AND PROJECT CHECKS
+include $(wildcard flow/backend.mk ci.mk)

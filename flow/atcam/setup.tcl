@@ -1,0 +1,46 @@
+# OUTLINE
+# The strip, west to east: top region, channel, banks 0 to 3 with channels
+# between them, channel, rule store. Sizes are derived in runs/floorplan.rst.
+set west_width 20.0
+set channel 10.0
+set south_band 16.0
+set north_band 10.0
+set bank_width 164.0
+set bank_height 140.0
+set rstore_width 340.0
+set rstore_height 119.0
+# The rule store ends on the east edge, so the rows run to both side edges
+# and the width is rounded up to whole sites.
+set site_width 0.054
+set strip_width [expr {$west_width + 4 * $bank_width + $rstore_width + 5 * $channel}]
+set die_width [expr {ceil($strip_width / $site_width) * $site_width}]
+set die_height [expr {$south_band + $bank_height + $north_band}]
+set core_margin_x 0.0
+set core_margin_y 1.08
+
+# PARTITIONS
+set macro_halo 1.0
+
+# LAYERS AND GRID
+set min_layer M2
+set max_layer M7
+set supply_pin_layers M7
+set grid_macros {atcam_bank atcam_rstore}
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+
+# TAPS
+set tap_distance 25
+
+# SCAN
+set scan_enable_port scan_en
+set scan_chains {
+  {clk scan_in[13] scan_out[13]}
+  {clk scan_in[14] scan_out[14]}
+  {ring_clk scan_in[15] scan_out[15]}
+}
+set scan_band 10.0
+
+# PLACEMENT
+set place_density 0.62
