@@ -35,7 +35,8 @@ foreach parameter $::env(PARAMETERS) {
 }
 read_rtl {*}$options {*}$::env(RTL_FILES)
 
-# The constraints source the sign-off helper for their port references.
+# The constraints source the sign-off command's SDC procedures for their
+# port references.
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
 # SYNTHESIS
