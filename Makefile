@@ -101,12 +101,17 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	@$(MAKE) --no-print-directory picture-$*
 
 # PARTITION VIEWS
-# The top places its partitions from these: an abstract LEF and a slow-corner
-# timing view of each placed partition.
+# The top places its partitions from these: an abstract LEF and a timing
+# view of each placed partition at each corner, written one corner a session.
+abstract_inputs = $(BUILD)/$(1)/place.odb.sha256 flow/lib/run_abstract.tcl flow/lib/common.tcl $(SDC_$(1))
+abstract_stage = $(call stage,$(BUILD)/$(1)/$(1)_$(2).lib,$(call abstract_inputs,$(1)),$(2),CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_abstract.tcl,$(BUILD)/$(1)/abstract_$(2).log))
+
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
-	$(call stage,$(BUILD)/$*/$*.lef,$(BUILD)/$*/place.odb.sha256 flow/lib/run_abstract.tcl $(SDC_$*),slow,$(call pnr_command,$*,flow/lib/run_abstract.tcl,$(BUILD)/$*/abstract.log))
-	@cp $(BUILD)/$*/$*.lef.sha256 $(BUILD)/$*/$*_slow.lib.sha256
+	$(call abstract_stage,$*,slow)
+	$(call abstract_stage,$*,typical)
+	$(call abstract_stage,$*,fast)
+	@cp $(BUILD)/$*/$*_slow.lib.sha256 $(BUILD)/$*/$*.lef.sha256
 
 floorplan-atcam: $(addprefix abstract-,$(PARTITIONS))
 

@@ -2,8 +2,9 @@ lassign [core_box] core_left core_bottom core_right core_top
 
 # VALUE AND MASK MACROS
 # u_ram0..15 form two rows of four mirrored pairs, even pairs along the
-# south edge and odd pairs along the north edge. Pairs are spread evenly so
-# that the rows between them are wide enough for taps.
+# south edge and odd pairs along the north edge, so each column holds one
+# way. The gaps between pairs are too narrow for taps, and the tap step
+# removes their rows.
 set pair_width [expr {2 * 16.72 + $pin_channel}]
 set pair_gap [expr {($core_right - $core_left - 4 * $pair_width) / 3.0}]
 for {set pair 0} {$pair < 8} {incr pair} {

@@ -36,10 +36,11 @@ set scan_band 10.0
 
 # PLACEMENT
 set place_density 0.62
-# Two sites either side of every allocator register keep room near the
-# insert loop for the cells that the reserved-slot ECO adds and resizes.
+# Four sites either side of every allocator register keep room near the
+# insert loop for the cells that the reserved-slot ECO adds and resizes
+# (runs/place.rst).
 set padded_instances {u_allocator.*}
-set padding_sites 2
+set padding_sites 4
 
 # REPORTS
 # The insert loop: occupancy read, way or stash choice and update.

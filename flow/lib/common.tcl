@@ -4,13 +4,20 @@ set build_dir $::env(BUILD_DIR)/$design
 set sdc_file $::env(SDC_FILE)
 
 # KIT VIEWS
+# Layout runs at the slow corner. The partition views are also written at
+# the typical and fast corners, one corner a session.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set lib_files {}
 foreach {flavour tag} {RVT R LVT L SLVT SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set file $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_${date}
+    set file $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_${date}
     if {[file exists $file.lib.gz]} {
       lappend lib_files $file.lib.gz
     } else {

@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 # The timing view counts a port's driving cell into every arc, and the top
 # drives the partition pins with its own cells, so the view is written from a
 # copy of the constraints without set_driving_cell.
-set view_sdc $build_dir/abstract.sdc
+set view_sdc $build_dir/abstract_$corner.sdc
 set input [open $sdc_file]
 set output [open $view_sdc w]
 foreach line [split [read $input] \n] {
@@ -17,5 +17,7 @@ close $output
 load_stage place $view_sdc
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-write_timing_model -library_name ${design}_slow -cell_name $design $build_dir/${design}_slow.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source flow/lib/floorplan_helpers.tcl
+source flow/lib/floorplan_procs.tcl
 source flow/lib/scan.tcl
 source flow/$design/setup.tcl
 
@@ -19,7 +19,6 @@ set_routing_layers -signal $min_layer-$max_layer
 
 # MACROS AND PINS
 source flow/$design/floorplan.tcl
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # TAPS
 # Rows left beside a macro narrower than the tap reach are removed, because
@@ -30,6 +29,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # POWER GRID
 source flow/lib/power.tcl
 pdngen
+# Pins are placed once the straps stand, because the M5 straps run to the
+# outline and a pin under one shorts to it.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

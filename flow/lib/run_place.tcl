@@ -23,10 +23,7 @@ report_timing_summary place_repair_design
 
 # TIMING REPAIR
 estimate_parasitics -placement
-if {![info exists repair_options]} {
-  set repair_options {}
-}
-repair_timing -setup -repair_tns 100 {*}$repair_options
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
