@@ -48,5 +48,7 @@ set_output_delay {*}$outside -max 395 $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
 
 # SCAN PORTS
-# Chains end anywhere in the bank, and scan_out carries no data while scan_en is 0, so it is timed in shift only.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out carries no data while scan_en is 0. It gets a nominal budget
+# rather than a false path, so that functional mode needs no exception.
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -40,8 +40,10 @@ set_output_delay {*}$ring_outside -max 2000 $ring_out_ports
 set_output_delay {*}$ring_outside -min 0 $ring_out_ports
 
 # SCAN PORTS
-# Chains end deep in the banks, and scan_out carries no data while scan_en is 0, so it is timed in shift only.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out carries no data while scan_en is 0. It gets a nominal budget
+# rather than a false path, so that functional mode needs no exception.
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESET PINS
 # rst_n is asynchronous and only reaches its two-flop synchronizer, so its wire is bounded to one core period.

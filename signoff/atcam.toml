@@ -17,6 +17,12 @@ sdc = ["constraints/atcam_shift.sdc"]
 
 # SHIFT PORT BUDGETS
 # The tester and the chip's scan routing take 3 ns of the 10 ns shift cycle on each side.
+# scan_out carries no data in func, so it gets a nominal budget rather than an exception.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

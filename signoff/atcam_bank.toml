@@ -52,6 +52,12 @@ name = "sts_*"
 modes = ["func"]
 output_ns = [0.0, 0.395]
 
+# scan_out carries no data in func, so it gets a nominal budget rather than an exception.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
