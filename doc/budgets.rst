@@ -10,8 +10,10 @@ the rest of the 0.709 ns period, less the 20 ps setup uncertainty, belongs to
 the partition. Both shares count from the mean clock arrival at the port
 registers of the level, as sign-off does.
 
-The banks and the rule store have no other clock. Their scan ports are timed
-in shift mode only, with the same 3 ns on each side as the top's scan ports.
+The banks and the rule store have no other clock. Their scan ports get the
+same 3 ns on each side as the top's scan ports in shift mode. In functional
+mode ``scan_out`` carries no data and gets a nominal output budget of 100 ps,
+so that no exception is needed.
 
 Where the paths run
 ===================

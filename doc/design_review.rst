@@ -6,8 +6,15 @@ The plan was reviewed by reviewers who had no part in it and who worked
 concrete cases through it. The first review gave the findings R1 to R7
 (operation, limits and mode changes) and B1 to B4 (budgets). A second review
 of the detailed design gave the cases S1 to S6. Every fix below is in the
-design plan and the interface document. The tests are bench runs of the top
-testbench unless named otherwise, and none has run yet.
+design plan and the interface document. The bench runs are those of the top
+testbench.
+
+All nine runs of the top testbench and the three of the bank testbench pass,
+in the simulator and in a Verilator build, and sign-off's lock, design and
+bench checks pass at every level. The four-state run
+(``make sim-xcheck``, the resets run of the top testbench and the alloc run of
+the bank testbench) passes as well. The cases marked pending wait for the
+clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +24,7 @@ testbench unless named otherwise, and none has run yet.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Covered by, result
    * - R1
      - The old bank left the merge when the last response arrived, before the
        last rule was visible in the new bank, so keys near the switch missed
@@ -25,7 +32,7 @@ testbench unless named otherwise, and none has run yet.
      - serious
      - The merge always takes all four banks. A response follows the valid
        bit, and the old bank is cleared after every response is back.
-     - bench run migration (planned)
+     - bench run migration, passed
    * - R2
      - A bank clear kept occupancy, stash bits and the stash count, so the
        next rehash into that bank aborted. On an abort, rules in flight landed
@@ -33,7 +40,7 @@ testbench unless named otherwise, and none has run yet.
      - serious
      - One clear resets valid bits, occupancy, stash bits, stash count and
        overflow. The abort clears the spare only with no insert outstanding.
-     - bench runs migration and abort (planned)
+     - bench runs migration and abort, passed
    * - R3
      - A position write to the bank being filled, or a second migration,
        during a rehash left rules in buckets that the new positions never
@@ -41,7 +48,7 @@ testbench unless named otherwise, and none has run yet.
      - serious
      - A command during a migration gets code 1. Position writes are refused
        during a migration (tightened by S4).
-     - bench run migration (planned)
+     - bench run migration, passed
    * - R4
      - A handshake ring slave lost most of a rule's staging writes at line
        rate, could not answer during a core reset and served a pending
@@ -50,54 +57,54 @@ testbench unless named otherwise, and none has run yet.
      - A 16-entry asynchronous FIFO with Gray pointers, split reads through a
        ring-domain register, a sticky overflow flag, the core reset state in
        the ring domain and a FIFO emptied by either reset.
-     - bench runs ring and resets (planned)
+     - bench runs ring and resets, passed
    * - R5
      - A synchronous reset did not reach flops behind shut clock gates, so a
        stash entry could hit after reset.
      - serious
      - The synchronized reset and the bank clear are ORed into every gate
        enable whose group holds a reset flop.
-     - bench run resets and the four-state simulation (planned)
+     - bench run resets and the four-state run, passed
    * - R6
      - The ECO bank could not raise the reselection trigger, because the
        frozen top compared only the stash count.
      - serious
      - The base bank has a sticky overflow bit, which the base top ORs into
        the trigger.
-     - bench run abort (planned), again in the ECO revision
+     - bench run abort, passed, and again in the ECO revision
    * - R7
      - A refused single insert was written into the rule store and
        reappeared at the next rehash.
      - minor
      - The entry is written only after the bank accepts the rule.
-     - bench run abort (planned)
+     - bench run abort, passed
    * - B1
      - With the tree built, the stash gate enable at the end of the allocator
        loop left about -30 ps for the ECO's 50 ps.
      - serious
      - A grant register ends the loop, and the 50 ps are judged on the routed
        base database.
-     - loop slack from the routed base and ECO sign-off runs (planned)
+     - routed loop slack (pending), +100.6 ps at placement
    * - B2
      - The stated latency of 14 cycles did not match the 13 edges of the
        stage table.
      - minor
      - The latency is 13 cycles, key in cycle t to result in cycle t+13.
-     - an assertion in every bench run and the latency figure (planned)
+     - latency check in every bench run, passed at 13 cycles
    * - B3
      - 17 rule store macros in 320 um left 4 um pin channels for 534 pins
        each.
      - minor
      - The rule store is 340 x 119 um with 6 um channels, and the west region
        narrows to 20 um.
-     - the rule store's global route with no overflow (planned)
+     - the rule store's global route (pending)
    * - B4
      - The whole insertion delay of O was summed into the 320 ps output
        budget.
      - not a fault
      - Sign-off counts the budgets from the mean clock arrival, so the
        insertion delay cancels. The constraints use that reference.
-     - sign-off's port-budget and clock checks at the top (planned)
+     - sign-off clocks at the top (pending)
    * - S1
      - Software sends an insert and a migration in one burst. The migration
        command arrives while the insert waits for its bank, is refused as busy
@@ -105,14 +112,14 @@ testbench unless named otherwise, and none has run yet.
      - serious
      - The FIFO pop is held from the insert's acceptance to the rule store's
        done, so the migration waits and then runs.
-     - bench run commands (planned)
+     - bench run commands, passed
    * - S2
      - An insert into an occupied entry replaced the mirror's rule while the
        bank kept the old one. A staged ID of 0xFFFF made a searched rule look
        like an empty entry, so the next rehash dropped it.
      - serious
      - Both are refused, with codes 3 and 4, before the rule is sent.
-     - bench run commands (planned)
+     - bench run commands, passed
    * - S3
      - At reset region 3 maps to the spare. After the first migration two
        regions map to one bank, and a later clear of that bank loses the
@@ -120,14 +127,14 @@ testbench unless named otherwise, and none has run yet.
      - serious
      - The map swaps the two regions at the end of a migration, and inserts
        into the spare's region and its migration get code 5.
-     - bench run commands (planned)
+     - bench run commands, passed
    * - S4
      - A position write to the spare during its rehash moved the buckets
        under rules already placed, which then missed after the switch.
      - serious
      - Position writes are refused for every bank while a migration runs, and
        otherwise accepted only for the spare or an empty bank.
-     - bench run migration (planned)
+     - bench run migration, passed
    * - S5
      - A ring reset alone cleared the FIFO write pointer but not the core's
        read pointer, so the core popped stale entries and replayed old writes
@@ -136,7 +143,7 @@ testbench unless named otherwise, and none has run yet.
      - The ring reset state is synchronized into the core, where it holds the
        pops and clears the read pointer and the synchronized write pointer.
        The minimum reset length covers the crossing.
-     - bench run resets (planned)
+     - bench run resets, passed
    * - S6
      - Against the ``clk`` pin the whole insertion delay of O adds to the
        result's delay, and the 320 ps budget is missed once that delay
@@ -145,11 +152,11 @@ testbench unless named otherwise, and none has run yet.
      - serious
      - K0 and O are clocked from a short early branch of at most 150 ps at SS
        and listed for sign-off as registers clocked apart for pin timing.
-     - sign-off's clock and port-budget checks at the top and the branch
-       latency of the routed top (planned)
+     - sign-off clocks at the top and the branch latency of the top's clock
+       tree (pending)
 
 The reviews also checked these and found them sound: a full-region rehash in
-about 530 cycles against 2,200, back-to-back inserts to one bucket, a search
+at most 531 cycles against 2,200, back-to-back inserts to one bucket, a search
 and an insert on one row, the ID write mask, one search per cycle during
 migration, the bank utilization, the band wire counts, the key input path, the
 macro read and compare stage, the allocator loop and the two-stage select at

@@ -80,8 +80,9 @@ insertion.
 Bank ports
 ==========
 
-``atcam_bank`` has the parameter ``STASH_ENTRIES`` (default 32, legal 12 to
-40). Every input is registered at the bank's edge.
+``atcam_bank`` has the parameter ``STASH_ENTRIES`` (default 40, legal 12 to
+40). The top sets no override, so the default ships. Every input is
+registered at the bank's edge.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +147,7 @@ Bank ports
    * - ``ack_valid``
      - out
      - 1
-     - one response per insert
+     - one response per insert, 5 cycles after its ``ins_valid``
    * - ``ack_full``
      - out
      - 1
@@ -171,6 +172,9 @@ Bank ports
      - out
      - 1
      - registered, 1 when no way and no stash slot is valid
+
+The timing of inserts, responses, status, clears and position writes at the
+bank pins is given in the design plan, section Bank.
 
 Rule store ports
 ================
@@ -206,7 +210,8 @@ Rule store ports
    * - ``sts_rvalid``, ``sts_rdata``
      - out
      - 1, 32
-     - read data, exactly one cycle after the read strobe
+     - read data, exactly one cycle after the read strobe, ``sts_rdata``
+       loaded in every cycle and valid only with ``sts_rvalid``
    * - ``cmd_valid``
      - in
      - 1
@@ -226,7 +231,8 @@ Rule store ports
    * - ``sts_busy``
      - out
      - 1
-     - high during the 256-cycle initialization and while a command runs
+     - high for the 256 cycles after reset, and from the cycle after a
+       command strobe to the done cycle
    * - ``sts_done``
      - out
      - 1
@@ -256,7 +262,9 @@ Rule store ports
      - 24
      - bank b at ``[6b+5:6b]``
 
-``sts_result`` uses the RESULT codes below (0, 2, 3, 4 and 6).
+``sts_result`` uses the RESULT codes below (0, 2, 3, 4 and 6). The command
+timings at the rule store pins are given in the design plan, section Rule
+store.
 
 Register map
 ============
@@ -342,7 +350,9 @@ Writes to read-only registers are ignored, except for the clear of
      - [6:0] position ``p[i]`` of bank b, i = 0 to 13
 
 The rule store window (0x020 to 0x03F) is passed to the rule store with
-``cfg_addr = addr[4:0]``. The top keeps a readable copy of every position.
+``cfg_addr = addr[4:0]``, during a migration as well. The top keeps a
+readable copy of every position. POSITION addresses with i = 14 or 15 are
+unmapped, and a write to one is ignored without setting ``STATUS[2]``.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -403,9 +413,10 @@ Code   Name             Meaning
 =====  ===============  ===================================================
 
 An accepted command clears ``done`` and sets it, with its code, when it
-finishes. A refused command sets ``done`` and its code at once and does
-nothing else. ``stash`` and ``slot`` always show the slot of the last accepted
-single insert, so after an ok insert they give the new rule's slot.
+finishes. A refused command (code 1 or 5) sets ``done`` and its code at once
+and does nothing else. ``stash`` and ``slot`` change only when a single insert
+finishes with code 0, so they always give the slot of the last rule inserted
+that way.
 
 The checks of an insert into entry ``e`` run in this order: busy, spare region
 (the region ``e[10:9]`` maps to the spare), entry occupied, reserved ID, and
@@ -434,9 +445,9 @@ Insert and response buses
 
 The rule store drives at most one rule per cycle on the insert bus, to one
 bank. The top carries the insert, response and configuration buses through
-register stages of fixed latency in the south band. Each bank answers every
-insert with one response, in insert order, at a fixed latency of at most 8
-cycles. The slot rule is:
+register stages of fixed latency in the south band (design plan, section
+South band). Each bank answers every insert with one response, in insert
+order, 5 cycles after the insert at its pins. The slot rule is:
 
 * a rule that fits the bank goes to the lowest free way of its bucket
 * a rule that does not fit, or whose bucket is full, goes to the lowest free
@@ -474,6 +485,7 @@ Bits       Field       Meaning
 =======  =============  ====================================================
 Status   Name           Meaning
 =======  =============  ====================================================
+0        not served     op 3, the data word passes unchanged
 1        accepted       pushed into the FIFO, or read data returned
 2        not ready      the core is in reset, or no read data is ready
 3        dropped        the FIFO was full, the frame was not pushed
@@ -489,8 +501,8 @@ The node forwards every word one ``ring_clk`` cycle later on ``ring_out_*``.
   decremented.
 * A frame with ``taken = 0`` and ``hop = 0`` is taken. Its header goes on with
   ``taken = 1``, the status filled and the overflow field set to the sticky
-  overflow flag. Its data word goes on unchanged, except for a collect that
-  returns data.
+  overflow flag as it stood before this frame. Its data word goes on
+  unchanged, except for a collect that returns data.
 
 Taken frames
 ------------
@@ -501,14 +513,16 @@ Taken frames
   a read request is ignored. A pushed read request clears the ready bit.
 * Collect. If read data is ready, the status is 1, the data word is replaced
   by the read data and the ready bit is cleared. Otherwise the status is 2 and
-  the data word passes unchanged.
+  the data word passes unchanged. A collect is answered during a core reset
+  as well.
 
 The core serves the FIFO in order. When a read completes, the core writes its
-data into the ring-domain read data register and sets the ready bit. A collect
-always returns the data of the last completed read.
+data into the ring-domain read data register and sets the ready bit. A read
+is not started until the previous read's data has reached that register. A
+collect always returns the data of the last completed read.
 
-The sticky overflow flag is cleared once it has been reported in a taken
-collect frame, and by a ring reset.
+Every taken collect frame reports the sticky overflow flag and clears it. A
+ring reset clears it as well.
 
 Status bits
 ===========
@@ -534,7 +548,7 @@ Status bits
      - the acceptance of a command, or a core reset
    * - ring overflow flag
      - a frame dropped on a full FIFO
-     - a taken collect frame that reports it, or a ring reset
+     - a taken collect frame, which reports it, or a ring reset
    * - ring ready bit
      - read data written by the core
      - a pushed read request, a collect with status 1, or a ring reset
@@ -562,8 +576,8 @@ Core reset alone
   cycles after ``rst_n`` rises, so a frame in that time can get either status
   1 or 2.
 * The FIFO is emptied from both sides. The ring domain keeps its overflow
-  flag, ready bit and read data. A read request lost in the FIFO never sets the
-  ready bit.
+  flag, ready bit and read data, and a collect still returns the data if it
+  is ready. A read request lost in the FIFO never sets the ready bit.
 
 Ring reset alone
 ----------------
@@ -606,9 +620,9 @@ Requests that meet
        6, and the top clears the spare, so no rule lands in the spare after
        the clear. The map is unchanged.
    * - A ring write during a rehash
-     - Staging writes and THRESHOLD writes are accepted. COMMAND gets code 1
-       and does nothing. POSITION writes are refused and set ``STATUS[2]``.
-       Reads are served.
+     - Writes to the rule store window and THRESHOLD are accepted. COMMAND
+       gets code 1 and does nothing. POSITION writes are refused and set
+       ``STATUS[2]``. Reads are served.
    * - A POSITION write to a bank that is neither the spare nor empty
      - Refused, ``STATUS[2]`` is set, the position is unchanged.
    * - A write or read request on a full FIFO
@@ -631,8 +645,10 @@ Requests that meet
    * - A write followed by a read of the same register
      - The FIFO keeps ring order, so the read returns the written value.
    * - Two read requests before a collect
-     - The collect returns the data of the second read, or status 2 while it
-       has not completed. The data of the first is overwritten.
+     - The reads complete in order, and each sets the ready bit as it
+       completes. A collect can therefore return the first read's data while
+       the second is in flight, and it returns the second's only once that
+       read completes.
    * - A collect while a read is in flight
      - Status 2, the data word passes unchanged.
    * - A core reset in mid-transfer
@@ -645,8 +661,10 @@ Requests that meet
 Partition port budgets
 ======================
 
-The budgets count from the mean clock arrival at the partition's port
-registers. They are to be derived from the top's floorplan.
+The budgets are derived in the document Partition port budgets. Each is the
+input or output delay of the partition's functional SDC, counted from the
+mean clock arrival at the partition's port registers, and every ``-min``
+delay is 0. They are those of the first floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -658,48 +676,45 @@ registers. They are to be derived from the top's floorplan.
      - Output delay (ps)
    * - bank
      - ``key_valid``, ``key_data``
-     - to be derived from the top's floorplan
-     -
-   * - bank
-     - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_clear``
-     - to be derived from the top's floorplan
-     -
-   * - bank
-     - ``ins_valid``, ``ins_value``, ``ins_mask``, ``ins_id``
-     - to be derived from the top's floorplan
+     - 350
      -
    * - bank
      - ``res_valid``, ``res_hit``, ``res_id``
      -
-     - to be derived from the top's floorplan
+     - 315
    * - bank
-     - ``ack_valid``, ``ack_full``, ``ack_stash``, ``ack_slot``
+     - ``ins_*``, ``cfg_*``
+     - 425
      -
-     - to be derived from the top's floorplan
    * - bank
-     - ``sts_stash_count``, ``sts_overflow``, ``sts_empty``
+     - ``ack_*``, ``sts_*``
      -
-     - to be derived from the top's floorplan
-   * - rule store
-     - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - to be derived from the top's floorplan
-     -
-   * - rule store
-     - ``cmd_valid``, ``cmd_op``, ``cmd_entry``, ``cmd_bank``
-     - to be derived from the top's floorplan
+     - 395
+   * - bank
+     - ``rst_n``
+     - 315
      -
    * - rule store
-     - ``ack_valid``, ``ack_full``, ``ack_stash``, ``ack_slot``
-     - to be derived from the top's floorplan
+     - ``cfg_*``
+     - 315
      -
    * - rule store
-     - ``sts_rvalid``, ``sts_rdata``, ``sts_busy``, ``sts_done``,
-       ``sts_result``, ``sts_ack_stash``, ``sts_ack_slot``
+     - ``cmd_*``
+     - 340
      -
-     - to be derived from the top's floorplan
    * - rule store
-     - ``ins_valid``, ``ins_value``, ``ins_mask``, ``ins_id``
+     - ``ack_*``
+     - 425
      -
-     - to be derived from the top's floorplan
+   * - rule store
+     - ``ins_*``, ``sts_*``
+     -
+     - 395
+   * - rule store
+     - ``rst_n``
+     - 315
+     -
 
-The scan ports are timed in the shift mode only.
+In ``func`` the ``scan_out`` ports of the partitions have the nominal output
+budget of the top's, given in the design plan, section Clocks and modes, and
+``scan_in`` is held at 0. In ``shift`` the scan ports have 3 ns on each side.

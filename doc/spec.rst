@@ -55,6 +55,10 @@ fits a bank when its mask has a care bit at all 14 positions of that bank. A
 rule that fits always lands in the bucket that any matching key indexes, so a
 bank need only look at one bucket and its stash.
 
+The bank stores each position predecoded, as a one-hot code of bits 2:0 and
+one of bits 6:3, which takes the decode out of the search and insert index
+paths.
+
 Pipeline
 --------
 
@@ -86,19 +90,21 @@ the stages below.
    * - B2
      - bank macros
      - macros capture the index on ``addr1``, the 4 search-valid bits of the
-       bucket are captured in flops, key piped
+       bucket and the stash valid bits are captured in flops, key piped
    * - B3
      - bank
      - 4 way compares on the macro read data and ``STASH_ENTRIES`` stash
-       compares, hit vector and IDs registered
-   * - B4, B5
+       compares, hit vector and way IDs registered
+   * - B4
      - bank
-     - lowest ID among the ``4 + STASH_ENTRIES`` candidates (36 at the planned
-       size), in two stages
+     - lowest ID in groups of 4 among the ``4 + STASH_ENTRIES`` candidates
+       (44 at the shipped size), stash IDs read straight from the entry flops
+   * - B5
+     - bank
+     - lowest ID in groups of 3
    * - B6
      - bank
-     - spare stage, used to split the compare or select where placement
-       needs it
+     - lowest ID of the last group
    * - B7
      - bank, south edge
      - bank result register
@@ -107,14 +113,17 @@ the stages below.
      - result repeater, one per bank
    * - M
      - top, south band, near the result pins
-     - merge of the four bank results, lowest ID wins
+     - merge of the four bank results, with all six pairs compared at once, a
+       miss ranked above every ID and a tie given to the lower bank
    * - O
      - top, under the result pins
      - result output register
 
-A bank alone has a latency of 8 cycles, from B0 to B7. The merge always takes
-all four banks. What a bank returns is set only by its valid bits, so an empty
-spare returns a miss and no bank mask travels with the key. During migration
+A bank alone has a latency of 8 cycles, from B0 to B7. The stash IDs need no
+B3 register, because an entry never changes while it is valid. The merge
+always takes all four banks. What a bank returns is set only by its valid
+bits, so an empty spare returns a miss and no bank mask travels with the key.
+During migration
 the old bank and the spare are both searched and both return the same ID for a
 rule they both hold. Searches never stop, so the design keeps one search per
 cycle at all times, migration included.
@@ -146,40 +155,58 @@ written. A read of the row written at the same edge returns the old data.
 Stash
 -----
 
-The stash holds ``STASH_ENTRIES`` entries of valid bit, value, mask and ID. The
-planned size is 32 and the accepted range is 12 to 40. Each entry's data is
-loaded through its own clock gate, and the valid bits are reset flops. The
-stash takes bucket overflow and every rule that does not fit the bank's
-positions.
+The stash holds ``STASH_ENTRIES`` entries of valid bit, value, mask and ID. It
+ships with 40 entries, the top of the accepted range of 12 to 40 (see
+Sizing). Each entry's data is loaded through its own clock gate, and the
+valid bits are reset flops. The stash takes bucket overflow and every rule
+that does not fit the bank's positions.
 
 Insert allocator
 ----------------
 
 The rule store sends at most one rule per cycle on the insert bus. The bank
-handles it in these steps:
+handles an insert whose ``ins_valid`` is at its pins in cycle ``t`` in five
+register stages, and the response is at its pins in cycle ``t + 5``.
 
-* input register
-* gather, fold and fit check, registered
-* allocator, in a single cycle: read the 4 occupancy bits of the addressed
-  bucket, take the lowest free way, else (or if the rule does not fit) the
-  lowest free stash slot, else report bank-full, and update the occupancy and
-  stash allocation in the same cycle
-* grant register
-* write the four value and mask macros of the way at the bucket row and the
-  way's lane of the ID macro, or load the stash entry through its clock gate,
-  and set the search-valid bit at the same edge
-* response register
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Work
+   * - end of ``t``
+     - input register
+   * - end of ``t + 1``
+     - gather, fold and fit check, fold register
+   * - end of ``t + 2``
+     - allocator: read the 4 occupancy bits of the addressed bucket, take the
+       lowest free way, else (or if the rule does not fit) the next free stash
+       slot, else report bank-full, update the occupancy and the stash's used
+       count, and load the grant register
+   * - end of ``t + 3``
+     - write the four value and mask macros of the way at the bucket row and
+       the way's lane of the ID macro, or load the stash entry through its
+       clock gate, and set the search-valid or stash valid bit, the sticky
+       overflow bit on bank-full and ``sts_stash_count``
+   * - end of ``t + 4``
+     - response register and ``sts_empty``
+
+The bank's ``sts_stash_count`` and ``sts_overflow`` change in cycle ``t + 4``,
+and ``sts_empty`` falls with the response in cycle ``t + 5``.
 
 The macro write port and the stash gate enables are driven from the grant
 register. No clock-gate enable ends the allocator loop, because a gate's clock
 arrives well before the occupancy flops' once the tree is built.
 
+Slots are freed only by a bank clear, so the ways of a bucket and the stash
+fill in order. A bucket's occupancy is always 0000, 0001, 0011, 0111 or 1111,
+and the next free stash slot is the number of used ones. The allocator relies
+on this, and its slot choice is the same as a search for the lowest free slot.
+
 Back-to-back inserts to one bucket are the normal case during a rehash. Since
 the occupancy is updated in the decision cycle, they get consecutive free
-slots. Each insert gets exactly one response, in insert order, at a fixed
-latency of at most 8 cycles. A bank-full response leaves the rule unwritten and
-sets the bank's sticky overflow bit. The bank reports its stash count and
-whether it is empty.
+slots. Each insert gets exactly one response, in insert order. A bank-full
+response leaves the rule unwritten and sets the bank's sticky overflow bit.
 
 The base loop must keep 50 ps of setup slack at SS on the routed database,
 with propagated clocks, extracted parasitics and 5% OCV, so that the ECO's
@@ -188,12 +215,16 @@ condition fits into it.
 Visibility of a new rule
 ------------------------
 
-A slot's rule takes part in a search when its search-valid bit is set at the
-search's B2 edge. The stash compares are aligned to the same B2 reference. The
-way's macros are written at the same edge as the valid bit, and a read at that
-edge returns the old row, so a search sees either the old state or the whole
-new rule. The response is sent only after the valid bit is set, so every key
-that enters the bank in the response cycle or later sees the rule.
+A slot's rule takes part in a search when its valid bit is set at the
+search's B2 edge, for ways and stash alike, since the stash valid bits are
+captured at B2 like the way valid bits. A rule written at edge ``g`` is seen
+by every search whose B2 edge is ``g + 1`` or later. The way's macros are
+written at the same edge as the valid bit, and a read at that edge returns the
+old row, so a search sees either the old state or the whole new rule.
+
+At the bank pins, a rule inserted in cycle ``t`` is seen by every key in cycle
+``t + 2`` or later and by no key in cycle ``t + 1`` or earlier. Every key that
+enters the bank in the response cycle or later therefore sees the rule.
 
 Bank clear
 ----------
@@ -204,9 +235,15 @@ reset does the same and also clears the pipeline valids and sets the positions
 back to ``p[i] = i``. The macros keep their contents, which the cleared valid
 bits hide. The top never clears a bank with an insert in flight.
 
-A position write takes effect for the searches and inserts that reach B1 after
-it. The top writes positions only into the spare bank or an empty bank, while
-no migration runs, so its order against traffic does not matter.
+With ``cfg_clear`` at the bank pins in cycle ``t``, the bank is cleared at the
+end of cycle ``t + 1``. Keys in cycle ``t`` or later miss the cleared rules,
+and earlier keys still hit them. The status shows a stash count of 0, no
+overflow and an empty bank from cycle ``t + 2``.
+
+A position write with ``cfg_valid`` in cycle ``t`` applies to keys and
+inserts from cycle ``t + 1``. The top writes positions only into the spare
+bank or an empty bank, while no migration runs, so its order against traffic
+does not matter.
 
 Rule store
 ==========
@@ -221,14 +258,14 @@ The entries form four regions of 512 (``e[10:9]``). Each region belongs to one
 bank and the spare bank's region is empty. A bank therefore holds at most 512
 rules, in its ways and stash together.
 
-After a core reset the rule store writes 0xFFFF into all 256 ID rows, which
-takes 256 cycles, and reports busy until it is done. Every entry is then empty.
+After a core reset the rule store writes 0xFFFF into all 256 ID rows and
+reports busy for exactly 256 cycles. Every entry is then empty.
 
 Commands
 --------
 
 Software stages a rule (value, mask, ID) in the rule store's registers over the
-ring and then issues a command. The rule store runs one command at a time.
+ring and then writes a command. The rule store runs one command at a time.
 
 * Single insert into entry ``e``. The ID row is read. An occupied entry is
   refused, and so is a staged ID of 0xFFFF. Otherwise the rule goes to the
@@ -245,9 +282,35 @@ ring and then issues a command. The rule store runs one command at a time.
 * Read entry. The value, mask and ID of entry ``e`` are loaded into read-back
   registers.
 
-A rehash of a full region takes 512 read cycles plus the round trip through
-the insert bus, the bank and the response bus, about 530 cycles against the
-limit of 2,200 in the partition hand-off sheet, section Function.
+The command timings count from the command strobe in cycle 0. ``sts_busy`` is
+high from cycle 1 until the done cycle. R is the round trip from
+``ins_valid`` to ``ack_valid`` at the rule store pins, which for bank b is
+``5 + 2 (4 - b)`` cycles through the south band (13 for bank 0, 7 for bank 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command and outcome
+     - Timing
+   * - read entry
+     - done in cycle 4
+   * - insert refused (occupied entry or reserved ID)
+     - done in cycle 4, nothing sent
+   * - insert sent to the bank
+     - ``ins_valid`` in cycle 4
+   * - insert, bank-full
+     - done in cycle ``6 + R``
+   * - insert, accepted
+     - mirror written at the end of cycle ``6 + R``, done in cycle ``7 + R``
+   * - rehash
+     - entry k sent in cycle ``k + 4`` (empty entries skipped), done in cycle
+       ``518 + R``
+
+A rehash of a full region therefore takes at most 531 cycles, against the
+limit of 2,200 in the partition hand-off sheet, section Function. The top
+testbench measures at most 564 cycles from the command frame to the STATUS
+poll that sees the end.
 
 Migration
 =========
@@ -276,6 +339,35 @@ follows the rule's visibility, so search results never change because of a
 migration. While a migration runs, commands are refused as busy and position
 writes are refused for every bank.
 
+South band
+==========
+
+The insert bus, the responses, the configuration buses and the status bits
+run along the south band through one register stage per bank column. Stage c
+sits beside bank c, and the latencies are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Register stages
+   * - FIFO pop to bank b ``cfg_*`` pins
+     - register file output, then ``b + 1``
+   * - register file to rule store ``cfg_*`` and ``cmd_*``
+     - register file output, then 4
+   * - rule store ``ins_*`` to bank b
+     - ``4 - b``
+   * - bank b ``ack_*`` to rule store
+     - ``4 - b``
+   * - rule store ``sts_*`` to register file
+     - 4
+   * - bank b ``sts_*`` to register file
+     - ``b + 1``
+
+Because the rule store's busy takes these stages to arrive, the register file
+treats the rule store as busy for 15 cycles after reset.
+
 Configuration ring
 ==================
 
@@ -290,13 +382,30 @@ frames at line rate) fit whole. A write that finds the FIFO full is dropped and
 sets a sticky overflow flag that the next taken frames report. Read data comes
 back into a register in the ring domain, where a collect frame picks it up.
 
-The core side pops one entry per cycle. It holds the pop during a single insert
-command (from its acceptance to the rule store's done), while a rule store
-register read is outstanding and while the ring domain is in reset. The first
-hold keeps a later command from starting before the insert is complete.
+The core side pops one entry per cycle. It holds the pop:
 
-Apart from the FIFO and the read data register, the only crossings are the
-reset synchronizers and the reset states passed between the two domains.
+* during a single insert command, from its acceptance to the rule store's
+  done, so that no later command or position write overtakes the insert
+* for one cycle on every rule store done, so that a new command never meets
+  the end of the previous one
+* while a rule store register read is outstanding
+* for a read, while the previous read's data has not yet been taken into the
+  ring domain
+* while the ring domain is in reset
+
+These are all the crossings between ``ring_clk`` and ``clk``:
+
+* the FIFO write pointer, Gray coded, from ring to core through a two-flop
+  synchronizer
+* the FIFO read pointer, Gray coded, from core to ring through a two-flop
+  synchronizer
+* the FIFO entries, which the core loads only when the synchronized write
+  pointer shows them written, selected by the one-hot read pointer
+* the read return, a toggle from core to ring through a synchronizer, with
+  the read data held still in the core until the acknowledge comes back
+  through a synchronizer
+* each domain's reset state into the other domain, through synchronizers
+* the two reset synchronizers of the pins
 
 Resets
 ======
@@ -304,9 +413,14 @@ Resets
 Both resets are asynchronous and active low at the pins. Each is synchronized
 in two stages into its own domain. The flops reset synchronously, because no
 ASAP7 scan flop has an asynchronous reset, so the synchronized reset asserts
-two cycles after the pin. The partitions receive the synchronized core reset on
-their own ``rst_n``. The core reset state is also synchronized into the ring
-domain, and the ring reset state into the core domain.
+two cycles after the pin. The core reset state is also synchronized into the
+ring domain, and the ring reset state into the core domain.
+
+The synchronized core reset leaves the west region, and each bank column of
+the south band repeats it through one register for its bank, its band stage,
+K1 and R1. Column 3 also resets the rule store. The partitions are therefore
+released one edge after the west region, and every partition is out of reset
+before the first key reaches it.
 
 * A core reset alone empties the banks, resets the positions, the region map,
   the spare, the threshold and the register file, and restarts the rule store's
@@ -331,8 +445,9 @@ side:
 * 1 more edge of the other clock for the pointer clear
 
 For a core reset this is 3 x 0.709 + 4 x 4.0 = 18.1 ns, and for a ring reset
-3 x 4.0 + 4 x 0.709 = 14.8 ns, which the 32 ns minimum covers with margin. Every pipeline valid and every gated group resets in one
-edge, because the reset is ORed into the gate enables.
+3 x 4.0 + 4 x 0.709 = 14.8 ns, which the 32 ns minimum covers with margin.
+Every pipeline valid and every gated group resets in one edge, because the
+reset is ORed into the gate enables.
 
 Clock gating
 ============
@@ -342,7 +457,9 @@ with the test enable tied to ``scan_en``. We gate the stash entries, the
 pipeline valid groups, and the position and configuration registers. Since the
 flops reset synchronously, the synchronized reset and the bank clear are ORed
 into every gate enable whose group holds a reset flop. Otherwise a flop behind
-a shut gate would keep its power-up state through reset.
+a shut gate would keep its power-up state through reset. A bank with 40 stash
+entries has 60 clock gates, one per stash entry and the rest for the pipeline
+groups, the positions, the allocator and the valid bits.
 
 Scan
 ====
@@ -379,6 +496,11 @@ setup and 8 ps for hold in both modes, at the slow and the fast corner. The two
 clocks are asynchronous. The key input budget is 285 ps, the result output
 budget 320 ps and the ring I/O budget 2.0 ns.
 
+``scan_out`` carries no data in ``func``, but rather than a false path it gets
+a nominal output budget of 100 ps at every level, so that the mode needs no
+exception. ``scan_in`` is held at 0 in ``func``. In ``shift`` every port has
+3 ns on each side.
+
 Memories
 ========
 
@@ -407,6 +529,9 @@ rule store. The banks are nearest the key and result pins because the search
 path sets the clock. The rule store sits at the east end because the insert
 bus has no latency target.
 
+The sizes below are those of the first floorplan, taken from the synthesized
+netlists. They are fixed at RTL freeze.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 18 58
@@ -416,57 +541,64 @@ bus has no latency target.
      - Contents
    * - top, west
      - 20 x 140, between the bands
-     - ring slave, ring FIFO, reset synchronizers, register file
+     - ring slave, ring FIFO, reset and state synchronizers, register file
+       with the migration control, held there by a placement region
    * - north band
      - full width x 10
-     - K0 under the key pins, K1 above each bank, key bus, configuration bus
+     - K0 under the key pins, K1 above each bank, key bus
    * - south band
      - full width x 16
-     - insert bus, responses, R1 beside each bank, M and O under the result
-       pins
+     - column stages of the insert, response, configuration and status buses,
+       R1 between each bank and the merge, M and O under the result pins
    * - bank 0 to 3
-     - 176 x 140 each
-     - 16 value and mask macros in two rows of eight along the north and south
-       edges, in mirrored pairs facing one pin channel, the ID macro and the
-       compare, stash and allocator logic in the middle
+     - 164 x 140 each
+     - one way per column of macros, value macros along the south edge and
+       mask macros along the north edge in mirrored pairs facing one pin
+       channel, the ID macro and the compare, stash and allocator logic in the
+       86 um middle
    * - rule store
      - 340 x 119
-     - 17 macros in one row of mirrored pairs with 6 um pin channels, logic
-       below them next to the south band
+     - 17 macros in one row of mirrored pairs with 6 um pin channels, the ID
+       macro with a channel of its own, logic below them next to the south
+       band
    * - top, above the rule store
      - 340 x 21
-     - migration control, mover command and response registers
+     - top logic as timed placement puts it
 
 Derivation
 ----------
 
-We estimate 0.13 um\ :sup:`2` per placed cell and count macros into the
-utilization.
+The figures are those of the floorplan record (First floorplan sizes).
+Utilization counts cells, taps and macros over the core, as sign-off does.
 
-* Bank. The cells take 65,000 x 0.13 = 8,450 um\ :sup:`2`. The macros were
-  planned at about 400 um\ :sup:`2` each, 6,800 um\ :sup:`2` for 17, so 62%
-  needs about 24,600 um\ :sup:`2`, which 176 x 140 um gives. With the macro's
-  LEF size of 361 um\ :sup:`2` the same outline is at 59%.
-* Rule store. The cells take 15,000 x 0.13 = 1,950 um\ :sup:`2` and the
-  macros 17 x 1,404 = 23,870 um\ :sup:`2`, so 64% needs about
-  40,400 um\ :sup:`2`. The single macro row sets the width: 17 x 16.72 um of
-  macros and nine 6 um pin channels make 338 um, rounded to 340 um, and the
-  84 um macro row leaves 35 um of the 119 um height for logic.
+* Bank. The 38,506 synthesized cells take 6,578 um\ :sup:`2`, the scan swap
+  adds 1,059 um\ :sup:`2`, the taps 50 um\ :sup:`2` and the 17 macros
+  6,140 um\ :sup:`2`, 13,827 um\ :sup:`2` in all. At 62% this needs a core of
+  22,300 um\ :sup:`2`, which is 161.8 um wide inside the 137.7 um core height,
+  so the bank is 164 x 140 um. It reads 62% at floorplan and 64% placed.
+* Rule store. The single macro row sets the width: 17 x 16.72 um of macros and
+  nine 6 um pin channels make 338.2 um, rounded to 340 um, and the 84 um macro
+  row leaves 35 um of the 119 um height for logic. The 24,631 um\ :sup:`2` of
+  cells, taps and macros fill 62.3% of the core. The 64% target would take a
+  height of 116 um, but the macros set the utilization either way, so the
+  height stays at 119 um.
 * Strip. The height is 10 + 140 + 16 = 166 um. The width is
-  20 + 4 x 176 + 340 um of regions and five 10 um channels, 1,114 um in all.
-  That is 6.7 to 1 and about 185,000 um\ :sup:`2`.
-* Bands. The south band carries the insert bus, the responses and the bank
-  results, about 380 wires against about 580 horizontal tracks on M4 and M6
-  in 16 um. The north band carries the key and the configuration bus, about
-  150 wires in 10 um.
+  20 + 4 x 164 + 340 um of regions and five 10 um channels, 1,066 um in all.
+  That is 6.4 to 1 and about 177,000 um\ :sup:`2`. With the partitions the
+  top is at 77%.
+* Bands. The south band carries about 460 bus wires past every column (the
+  insert bus alone is 276), and up to 72 bank result wires more between R1
+  and the merge, against about 580 horizontal tracks on M4 and M6 in 16 um.
+  The north band carries the key, 129 wires in 10 um.
 * Pin channels. A mirrored pair of rule store macros faces 534 M4 pins across
   its channel. A 6 um channel has about 290 vertical tracks on M3 and M5, so
   most pins leave over the macros on M5.
 
-The channels between partitions are 10 um, with 12 um as the most allowed, and
-hold no top logic. M7 is vertical in ASAP7, so every east-west top wire runs in
-the bands. The partitions route and carry supply on M1 to M6, and the top uses
-M1 to M7.
+The channels between partitions are 10 um, with 12 um as the most allowed.
+Their rows are narrower than the tap step allows, so they are removed and the
+channels hold no top logic. M7 is vertical in ASAP7, so every east-west top
+wire runs in the bands. The partitions route and carry supply on M1 to M6, and
+the top uses M1 to M7.
 
 Pins
 ----
@@ -477,15 +609,12 @@ Edge           Pins
 top north      key pins in the western third, ``clk`` at mid-strip
 top south      result pins in the western third
 top west       ring, ``ring_clk``, both resets, scan
-bank north     key and configuration pins
-bank south     insert, response, result and status pins
-rule store     configuration and command pins north, insert and response
-               pins south
+bank north     key pins, ``clk`` at the centre
+bank south     insert, response, result, status, configuration, reset
+               and scan pins
+rule store     configuration, command and status pins and ``clk`` north,
+               insert, response, reset and scan pins south
 =============  ========================================================
-
-These sizes and utilizations are those of the first floorplan. The outline is
-fixed at RTL freeze from the synthesized areas and the utilizations of 62%
-(bank) and 64% (rule store).
 
 Clock tree
 ==========
@@ -553,12 +682,32 @@ new flops join existing clock leaves and scan chains.
 Sizing
 ======
 
-The sizing parameter is ``STASH_ENTRIES``, planned at 32 and accepted from 12
-to 40. It is set at the first synthesis to bring the bank nearest 65,000 cells.
-If the bank is still off at the end of the range, the planned size is corrected
-and nothing is padded or cut. The plan is 65,000 cells per bank, 15,000 for
-the rule store and 18,000 of the top's own, about 293,000 placed cells in all,
-with every level below the sign-off capacity of about 110,000 cells.
+The sizing parameter is ``STASH_ENTRIES``, accepted from 12 to 40. It is set
+at the first synthesis to bring the bank nearest 65,000 cells. If the bank is
+still off at the end of the range, the planned size is corrected and nothing
+is padded or cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``STASH_ENTRIES``
+     - Synthesized bank cells
+   * - 12
+     - 20,980
+   * - 24
+     - 28,029
+   * - 32
+     - 33,014
+   * - 40
+     - 38,506
+
+Every setting is far below 65,000, so the bank ships at 40, the nearest
+setting, and nothing is padded. The planned size is corrected to about
+38,500 cells per bank, 4,140 for the rule store and 9,186 of the top's own,
+about 167,000 cells in all, with every level well below the sign-off capacity
+of about 110,000 cells. The sweep is recorded in the run record Bank sizing
+sweep.
 
 Status
 ======

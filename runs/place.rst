@@ -244,11 +244,13 @@ slow but harmless at the 10 ns shift period, and ``scan_en`` is constant in
 functional mode.
 
 ``signoff run --early`` on each level's placed DEF, with the partitions' own
-placed views at the top, passes the tap rule and the SDC checks. Every level
-fails ``constrained`` because the functional SDC gives the stitched
-``scan_out`` ports no output delay, so its false path to them matches no path
-either (``exceptions``). That is for the constraints, now that the chains
-are stitched at placement.
+placed views at the top, first passed the tap rule and the SDC checks but
+failed ``constrained`` at every level, because the functional SDC gave the
+stitched ``scan_out`` ports no output delay, so its false path to them
+matched no path either (``exceptions``). The functional SDCs now give
+``scan_out`` a nominal output budget of 100 ps in place of the false path,
+and ``--early`` passes lock, placement, sdc, constrained and exceptions at
+every level (SIGNOFF PARTIAL, its best verdict).
 
 Make targets
 ============
