@@ -122,13 +122,6 @@ floorplan-atcam: $(addprefix abstract-,$(PARTITIONS))
 $(addprefix picture-,$(LEVELS)): picture-%:
 	$(call stage,$(BUILD)/$*/place.png,$(BUILD)/$*/place.odb.sha256 flow/lib/picture.tcl,,env QT_QPA_PLATFORM=offscreen DESIGN=$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) STAGE=place MACRO_LEFS="$(LAYOUT_LEFS_$*)" openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1)
 
-# CHECKS
-# Floorplan and scan targets on the placed database of each level.
-.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
-check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
-$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: place-%
-	python3 scripts/check_floorplan.py $* --build $(BUILD)
-
 .PHONY: clean $(addprefix clean-,$(LEVELS))
 clean: $(addprefix clean-,$(LEVELS))
 $(addprefix clean-,$(LEVELS)): clean-%:
@@ -136,3 +129,44 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 
 # LATER STAGES AND PROJECT CHECKS
 include $(wildcard flow/backend.mk ci.mk)
+
+# README PICTURE
+# The committed picture is a reduced copy of the top's layout picture.
+.PHONY: readme-picture
+readme-picture: picture-atcam
+	convert $(BUILD)/atcam/place.png -resize 1200x doc/images/atcam_place.png
+
+# MODEL
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q model
+	python3 model/gen_vectors.py --check
+
+# FUNCTION SIGN-OFF CHECKS
+# Each level's run gets its own folder, because a run empties its folder.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+
+.PHONY: function $(addprefix function-,$(LEVELS))
+function: $(addprefix function-,$(LEVELS))
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function_$*
+
+# EARLY SIGN-OFF ON THE PLACED LEVELS
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: place-%
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/early_$*
+
+# CONTINUOUS INTEGRATION
+# The test command. It stops at the first failing step.
+.PHONY: ci
+ci:
+	$(MAKE) model-test
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-vt
+	$(MAKE) check-selftest
+	$(MAKE) equiv
