@@ -42,8 +42,13 @@ set_output_delay {*}$ring_outside -min 0 $ring_out_ports
 # SCAN PORTS
 # scan_out carries no data while scan_en is 0. It gets a nominal budget
 # rather than a false path, so that functional mode needs no exception.
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$outside -max 100 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+
+# The last chain runs on the ring clock, so its output counts from that clock.
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESET PINS
 # rst_n is asynchronous and only reaches its two-flop synchronizer, so its wire is bounded to one core period.
