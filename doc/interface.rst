@@ -174,7 +174,9 @@ registered at the bank's edge.
      - registered, 1 when no way and no stash slot is valid
 
 The timing of inserts, responses, status, clears and position writes at the
-bank pins is given in the design plan, section Bank.
+bank pins is given in the design plan, section Bank. ``ack_full``,
+``ack_stash`` and ``ack_slot`` are 0 in every cycle in which ``ack_valid`` is
+0.
 
 Rule store ports
 ================

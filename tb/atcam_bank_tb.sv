@@ -70,6 +70,7 @@ module atcam_bank_tb;
   real period_ns;
   longint cycle;
   random_source rng;
+  random_source key_rng;                             // keys only, so that scheduling order moves no stimulus
   bank_model model;
   bit keys_on;
   bit in_reset;
@@ -101,6 +102,24 @@ module atcam_bank_tb;
   int config_addr [$];
   int config_data [$];
   bit clear_request;
+  bit reverse_writes;
+
+  // directed keys, sent ahead of random ones
+  logic [127:0] key_queue [$];
+
+  // reset pulse in cycles, driven from the clock process
+  int reset_hold;
+  longint resets_done;
+  bit model_reset_due;
+
+  // status bounds since the last clear or reset
+  int issued_stash;
+  int acked_stash;
+  int issued_full;
+  int acked_full;
+  int issued_placed;
+  int acked_placed;
+  int status_quiet;
 
   function automatic void fail(string message);
     errors++;
@@ -160,8 +179,13 @@ module atcam_bank_tb;
   // ACK CHECK
   function automatic void check_ack();
     longint latency;
-    if (ack_valid !== 1'b1)
+    if (cycle < 1)
       return;
+    if (ack_valid !== 1'b1) begin
+      if (!in_reset && (ack_full !== 1'b0 || ack_stash !== 1'b0 || ack_slot !== 6'd0))
+        fail($sformatf("idle response not zero: full %b stash %b slot %0d", ack_full, ack_stash, ack_slot));
+      return;
+    end
     if (pending_cycle.size() == 0) begin
       fail("ack with no insert outstanding");
       return;
@@ -176,6 +200,12 @@ module atcam_bank_tb;
       fail($sformatf("ack after %0d cycles, first insert took %0d", latency, ack_latency));
     end
     acks_seen++;
+    if (pending_full[0])
+      acked_full++;
+    else if (pending_stash[0])
+      acked_stash++;
+    if (!pending_full[0])
+      acked_placed++;
     if (ack_full !== pending_full[0])
       fail($sformatf("ack_full %b, expected %b (insert of cycle %0d)", ack_full, pending_full[0], pending_cycle[0]));
     if (pending_full[0]) begin
@@ -196,6 +226,57 @@ module atcam_bank_tb;
     void'(pending_index.pop_front());
   endfunction
 
+  // STATUS CHECK
+  // A status output may show an insert from its grant on, and must show it by
+  // its response.
+  function automatic void check_status_bounds();
+    if (in_reset)
+      return;
+    if (status_quiet > 0) begin
+      status_quiet--;
+      return;
+    end
+    if ($isunknown(sts_stash_count) || $isunknown(sts_overflow) || $isunknown(sts_empty)) begin
+      fail("status output unknown");
+      return;
+    end
+    if (int'(sts_stash_count) < acked_stash || int'(sts_stash_count) > issued_stash)
+      fail($sformatf("sts_stash_count %0d outside %0d to %0d", sts_stash_count, acked_stash, issued_stash));
+    if (acked_full > 0 && sts_overflow !== 1'b1)
+      fail("sts_overflow low after a bank-full response");
+    if (issued_full == 0 && sts_overflow !== 1'b0)
+      fail("sts_overflow high with no bank-full since the clear");
+    if (acked_placed > 0 && sts_empty !== 1'b0)
+      fail("sts_empty high after a placed rule was acknowledged");
+    if (issued_placed == 0 && sts_empty !== 1'b1)
+      fail("sts_empty low with no rule placed since the clear");
+  endfunction
+
+  function automatic void status_restart();
+    issued_stash = 0;
+    acked_stash = 0;
+    issued_full = 0;
+    acked_full = 0;
+    issued_placed = 0;
+    acked_placed = 0;
+    status_quiet = 4;
+  endfunction
+
+  // Near miss: a target key with one care bit flipped.
+  function automatic logic [127:0] near_key(random_source source, logic [127:0] value, logic [127:0] mask);
+    logic [127:0] key;
+    int bit_index;
+    key = value ^ (source.bits128() & ~mask);
+    for (int tries = 0; tries < 16; tries++) begin
+      bit_index = int'(source.below(128));
+      if (mask[bit_index]) begin
+        key[bit_index] = ~key[bit_index];
+        break;
+      end
+    end
+    return key;
+  endfunction
+
   function automatic void drive_inputs();
     int slot;
     int pick;
@@ -206,13 +287,35 @@ module atcam_bank_tb;
     logic [127:0] key;
     bit valid;
 
+    // reset pulse; results of keys still in the pipeline are lost with it
+    if (reset_hold > 0) begin
+      if (!in_reset) begin
+        for (longint c = cycle - LATENCY + 1; c <= cycle; c++)
+          hist_valid[int'(c % HISTORY)] = 0;
+        model_reset_due = 1;
+        resets_done++;
+      end
+      rst_n <= 0;
+      in_reset = 1;
+      reset_hold--;
+      status_quiet = 4;
+    end else if (in_reset && resets_done > 0) begin
+      rst_n <= 1;
+      in_reset = 0;
+    end
+
     // key
     slot = int'(cycle % HISTORY);
     valid = keys_on && !in_reset;
-    key = rng.bits128();
-    if (valid && target_value.size() > 0 && rng.below(4) != 0) begin
-      pick = int'(rng.below(target_value.size()));
-      key = target_value[pick] ^ (rng.bits128() & ~target_mask[pick]);
+    key = key_rng.bits128();
+    if (valid && key_queue.size() > 0) begin
+      key = key_queue.pop_front();
+    end else if (valid && target_value.size() > 0 && key_rng.below(4) != 0) begin
+      pick = int'(key_rng.below(target_value.size()));
+      if (key_rng.below(4) == 0)
+        key = near_key(key_rng, target_value[pick], target_mask[pick]);
+      else
+        key = target_value[pick] ^ (key_rng.bits128() & ~target_mask[pick]);
     end
     hist_valid[slot] = valid;
     hist_key[slot] = key;
@@ -233,6 +336,12 @@ module atcam_bank_tb;
       ins_mask <= request_mask[0];
       ins_id <= request_id[0];
       model.insert(request_value[0], request_mask[0], request_id[0], cycle, full, stash, stash_slot, index);
+      if (full)
+        issued_full++;
+      else if (stash)
+        issued_stash++;
+      if (!full)
+        issued_placed++;
       target_value.push_back(request_value[0]);
       target_mask.push_back(request_mask[0]);
       pending_cycle.push_back(cycle);
@@ -260,12 +369,21 @@ module atcam_bank_tb;
       cfg_clear <= 1;
       clear_request = 0;
       model.clear();
+      status_restart();
     end
   endfunction
 
+  // The model is reset one edge after the pin, once the last result from
+  // before the reset has been checked against it.
   always @(posedge clk) begin
     check_result();
     check_ack();
+    check_status_bounds();
+    if (model_reset_due) begin
+      model.reset();
+      status_restart();
+      model_reset_due = 0;
+    end
     cycle = cycle + 1;
     drive_inputs();
   end
@@ -284,7 +402,8 @@ module atcam_bank_tb;
 
   // Waits for every insert to be answered and the status outputs to settle.
   task automatic settle();
-    while (request_value.size() > 0 || pending_cycle.size() > 0 || config_addr.size() > 0 || clear_request)
+    while (request_value.size() > 0 || pending_cycle.size() > 0 || config_addr.size() > 0 || clear_request
+           || key_queue.size() > 0 || reset_hold > 0 || in_reset)
       @(posedge clk);
     wait_cycles(4);
   endtask
@@ -316,9 +435,9 @@ module atcam_bank_tb;
     keys_on = 0;
     settle();
     wait_cycles(LATENCY + 2);
-    for (int i = 0; i < 14; i++) begin
-      config_addr.push_back(i);
-      config_data.push_back(int'(positions[i]));
+    for (int n = 0; n < 14; n++) begin
+      config_addr.push_back(reverse_writes ? 13 - n : n);
+      config_data.push_back(int'(positions[reverse_writes ? 13 - n : n]));
     end
     settle();
     keys_on = 1;
@@ -332,7 +451,147 @@ module atcam_bank_tb;
     return mask;
   endfunction
 
+  // Keys for every rule in the model, a hit and a near miss for each. The
+  // list is kept, so that it can be sent again after a reset.
+  logic [127:0] probe_list [$];
+
+  task automatic probe_rules();
+    probe_list.delete();
+    for (int b = 0; b < 128; b++)
+      for (int w = 0; w < 4; w++)
+        if (model.way_valid[b][w]) begin
+          probe_list.push_back(model.way_value[b][w] ^ (rng.bits128() & ~model.way_mask[b][w]));
+          probe_list.push_back(near_key(rng, model.way_value[b][w], model.way_mask[b][w]));
+        end
+    for (int s = 0; s < STASH_ENTRIES; s++)
+      if (model.stash_valid[s]) begin
+        probe_list.push_back(model.stash_value[s] ^ (rng.bits128() & ~model.stash_mask[s]));
+        probe_list.push_back(near_key(rng, model.stash_value[s], model.stash_mask[s]));
+      end
+    foreach (probe_list[n])
+      key_queue.push_back(probe_list[n]);
+    settle();
+  endtask
+
+  task automatic probe_again();
+    foreach (probe_list[n])
+      key_queue.push_back(probe_list[n]);
+    settle();
+  endtask
+
+  // Reset pulse between inserts, with keys still flowing.
+  task automatic bank_reset(input int length);
+    while (request_value.size() > 0 || pending_cycle.size() > 0 || config_addr.size() > 0 || clear_request)
+      @(posedge clk);
+    reset_hold = length;
+    while (reset_hold > 0 || in_reset)
+      @(posedge clk);
+  endtask
+
+  function automatic logic [127:0] few_care_bits(int count, logic [127:0] avoid);
+    logic [127:0] mask;
+    int bit_index;
+    mask = '0;
+    for (int n = 0; n < count; n++) begin
+      bit_index = int'(rng.below(128));
+      if (!avoid[bit_index])
+        mask[bit_index] = 1;
+    end
+    return mask;
+  endfunction
+
   // TESTS
+
+  // Four rules in every bucket, every stash slot, then bank-full in every
+  // bucket; a reset with the bank full, and one rule per bucket after it.
+  task automatic test_fill();
+    logic [127:0] need;
+    quiet_clear();
+    need = need_mask(model.positions);
+    for (int b = 0; b < 128; b++)
+      for (int w = 0; w < 4; w++)
+        request(steer_value(rng.bits128(), model.positions, 7'(b)), rng.sparse_mask(need, 1), 16'(rng.below(65535)));
+    for (int n = 0; n < STASH_ENTRIES; n++)
+      request(steer_value(rng.bits128(), model.positions, 7'(rng.below(128))), rng.sparse_mask(need, 1),
+              16'(rng.below(65535)));
+    for (int b = 127; b >= 0; b--)
+      request(steer_value(rng.bits128(), model.positions, 7'(b)), rng.sparse_mask(need, 1), 16'(rng.below(65535)));
+    check_status();
+    probe_rules();
+
+    // the macros keep the old rules, which no search may see after the reset
+    bank_reset(3);
+    check_status();
+    probe_again();
+    need = need_mask(model.positions);
+    for (int w = 0; w < 5; w++)
+      for (int b = 127; b >= 0; b--)
+        request(steer_value(rng.bits128(), model.positions, 7'(b)), rng.sparse_mask(need, 1), 16'(rng.below(65535)));
+    check_status();
+    probe_rules();
+  endtask
+
+  // Many candidates hit each key: broad stash rules and broad way rules in a
+  // few buckets. Each round draws the IDs from a window of its own width, so
+  // that the comparators see every bit decide.
+  task automatic test_broad();
+    logic [127:0] need;
+    logic [127:0] base [4];
+    logic [127:0] key;
+    int width;
+    int low;
+    int pick;
+    for (int round = 0; round < 10; round++) begin
+      quiet_clear();
+      need = need_mask(model.positions);
+      width = 1 << (3 + (round * 13) / 9);
+      if (width > 65535)
+        width = 65535;
+      low = int'(rng.below(65536 - width));
+      for (int b = 0; b < 4; b++) begin
+        base[b] = steer_value(rng.bits128(), model.positions, 7'(17 * b + round));
+        for (int w = 0; w < 4; w++)
+          request(base[b] ^ (rng.bits128() & ~need), need | few_care_bits(1 + int'(rng.below(3)), need),
+                  16'(low + int'(rng.below(width))));
+      end
+      for (int s = 0; s < STASH_ENTRIES; s++)
+        request(rng.bits128(), few_care_bits(1 + int'(rng.below(6)), need), 16'(low + int'(rng.below(width))));
+      settle();
+      for (int n = 0; n < 400; n++) begin
+        pick = int'(rng.below(5));
+        key = rng.bits128();
+        if (pick < 4)
+          key = base[pick] ^ (key & ~need);
+        key_queue.push_back(key);
+      end
+      settle();
+    end
+  endtask
+
+  // Positions rotated through every key bit, written in both orders; each
+  // set gets a rule that fits and one that misses each position.
+  task automatic test_sweep();
+    positions_t positions;
+    logic [127:0] need;
+    logic [127:0] drop;
+    for (int r = 0; r < 128; r++) begin
+      for (int i = 0; i < 14; i++)
+        positions[i] = 7'((r + 9 * i) % 128);
+      reverse_writes = r % 2 == 1;
+      quiet_clear();
+      quiet_positions(positions);
+      need = need_mask(positions);
+      request(rng.bits128(), need, 16'(rng.below(65535)));
+      for (int i = 0; i < 14; i++) begin
+        drop = '0;
+        drop[positions[i]] = 1;
+        request(rng.bits128(), (need | rng.sparse_mask('0, 3)) & ~drop, 16'(rng.below(65535)));
+      end
+      settle();
+      probe_rules();
+    end
+    reverse_writes = 0;
+  endtask
 
   task automatic test_alloc();
     positions_t positions;
@@ -376,6 +635,7 @@ module atcam_bank_tb;
     end
     check_status();
     wait_cycles(50);
+    test_fill();
   endtask
 
   function automatic positions_t spread_positions_local(int first, int step);
@@ -420,6 +680,7 @@ module atcam_bank_tb;
     wait_cycles(100);
     quiet_clear();
     wait_cycles(100);
+    test_broad();
   endtask
 
   task automatic test_random();
@@ -427,11 +688,17 @@ module atcam_bank_tb;
     logic [127:0] need;
     logic [127:0] value;
     int action;
+    test_sweep();
+    quiet_clear();
     need = need_mask(model.positions);
     for (int round = 0; round < 60; round++) begin
       action = int'(rng.below(20));
       if (action == 0) begin
         quiet_clear();
+        check_status();
+      end else if (action == 2) begin
+        bank_reset(1 + int'(rng.below(3)));
+        need = need_mask(model.positions);
         check_status();
       end else if (action == 1) begin
         quiet_clear();
@@ -471,6 +738,11 @@ module atcam_bank_tb;
     acks_seen = 0;
     fulls_seen = 0;
     clear_request = 0;
+    reverse_writes = 0;
+    reset_hold = 0;
+    resets_done = 0;
+    model_reset_due = 0;
+    status_restart();
     for (int i = 0; i < HISTORY; i++)
       hist_valid[i] = 0;
     if (!$value$plusargs("test=%s", test_name))
@@ -478,6 +750,7 @@ module atcam_bank_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = new(longint'(seed) * 7919 + 3);
+    key_rng = new(longint'(seed) * 7919 + 5);
     model = new();
     rst_n = 0;
     scan_en = 0;

@@ -187,8 +187,15 @@ module atcam_tb;
     threshold = 24;
     position_refused = 0;
     init_busy = 1;
-    staged_known = '0;
-    readback_known = 0;
+    staged_value = '0;
+    staged_mask = '0;
+    staged_id = '0;
+    staged_known = '1;
+    readback_value = '0;
+    readback_mask = '0;
+    readback_id = '0;
+    readback_known = 1;
+    readback_rule_known = 1;
     result_known = 0;
     migration_running = 0;
     unconfirmed.delete();
@@ -428,6 +435,7 @@ module atcam_tb;
   localparam int KEYS_MIXED = 1;
   localparam int KEYS_LIST = 2;
   localparam int KEYS_TARGETS = 3;
+  localparam int KEYS_SWEEP = 4;                // key_list, checked against the scoreboard only
 
   function automatic int expected_best(logic [127:0] key, longint key_cycle);
     int best;
@@ -455,7 +463,12 @@ module atcam_tb;
     key = '0;
     from_file = 0;
     file_expect = '0;
-    if (key_mode == KEYS_LIST) begin
+    if (key_mode == KEYS_SWEEP) begin
+      if (key_list.size() > 0) begin
+        valid = 1;
+        key = key_list.pop_front();
+      end
+    end else if (key_mode == KEYS_LIST) begin
       if (key_list.size() > 0) begin
         valid = 1;
         key = key_list.pop_front();
@@ -871,6 +884,52 @@ module atcam_tb;
       @(posedge clk);
   endtask
 
+  // Two read requests before a collect. A collect returns the data of the
+  // read that completed last, so the first read's data may come once before
+  // the second's.
+  task automatic read_two(input logic [15:0] first_addr, input logic [15:0] second_addr);
+    int first;
+    int second;
+    int collect;
+    bit seen_first;
+    bit ok;
+    logic [31:0] data;
+    first = read_request(first_addr);
+    second = read_request(second_addr);
+    ring_wait(second);
+    ok = 0;
+    seen_first = 0;
+    for (int i = 0; i < 100 && !ok; i++) begin
+      collect = ring_send(make_header(OP_COLLECT, second_addr), 32'h0);
+      ring_wait(collect);
+      if (frame_status(collect) == 1) begin
+        data = frame_data_out[collect % SLOTS];
+        if (((data ^ frame_expect[second % SLOTS]) & frame_care[second % SLOTS]) == 0)
+          ok = 1;
+        else if (((data ^ frame_expect[first % SLOTS]) & frame_care[first % SLOTS]) == 0 && !seen_first)
+          seen_first = 1;
+        else
+          fail($sformatf("collect after reads of %h and %h returned %h", first_addr, second_addr, data));
+      end
+    end
+    if (!ok)
+      fail($sformatf("the second of two reads (%h, then %h) never returned its data", first_addr, second_addr));
+  endtask
+
+  // One key for each target, back to back.
+  task automatic sweep_targets();
+    int mode;
+    mode = key_mode;
+    key_mode = KEYS_OFF;
+    key_list.delete();
+    foreach (target_value[n])
+      key_list.push_back(target_value[n] ^ (key_rng.bits128() & ~target_mask[n]));
+    key_mode = KEYS_SWEEP;
+    while (key_list.size() > 0)
+      @(posedge clk);
+    key_mode = mode;
+  endtask
+
   // Polls STATUS until the rule store and migration are idle.
   task automatic wait_ready();
     logic [31:0] data;
@@ -1140,6 +1199,19 @@ module atcam_tb;
     migrate(0, rehash_cycles);
     if (region_map[0] != 3 || spare != 0)
       fail("workload: region 0 did not move to bank 3");
+    sweep_targets();
+
+    // the full region through banks 1 and 2 as well: an empty region moves
+    // first, which makes the wanted bank the spare
+    for (int target = 1; target < 3; target++) begin
+      write_positions(spare, new_positions);
+      migrate(target, rehash_cycles);
+      write_positions(target, new_positions);
+      migrate(0, rehash_cycles);
+      if (region_map[0] != target)
+        fail($sformatf("workload: region 0 did not move to bank %0d", target));
+      sweep_targets();
+    end
     wait_cycles(300);
     key_mode = KEYS_OFF;
     wait_cycles(LATENCY + 2);
@@ -1316,6 +1388,7 @@ module atcam_tb;
 
   // R6, R7 and R2 (abort with rules in flight, then a retry).
   task automatic test_abort();
+    int region;
     positions_t spread;
     positions_t narrow;
     positions_t retry;
@@ -1328,6 +1401,7 @@ module atcam_tb;
     spread = spread_positions(50, 5);
     narrow = spread_positions(20, 1);
     retry = spread_positions(60, 4);
+    region = 0;
     key_mode = KEYS_MIXED;
     wait_ready();
     post(REG_THRESHOLD, 63);
@@ -1358,9 +1432,13 @@ module atcam_tb;
       fail($sformatf("R6: STATUS %h after bank-full, expected overflow and trigger of bank 1", data));
     check_reg(REG_STASH_COUNT);
 
-    // R7: the refused rule must not come back with a rehash of its region
-    write_positions(3, spread);
+    // R7: the refused rule must not come back with a rehash of its region.
+    // Bank 3 keeps the positions of bank 1, so the region lands in one
+    // bucket and every stash slot of bank 3, and a mirrored refused rule
+    // would abort the rehash.
+    write_positions(3, default_positions());
     migrate(1, rehash_cycles);
+    sweep_targets();
     command(CMD_READ_ENTRY, 512 + 60);
     finish_command();
     check_reg(REG_READBACK + 16'h8);
@@ -1405,6 +1483,27 @@ module atcam_tb;
       fail($sformatf("R2: non-fitting probe after the retry gave RESULT %h, expected stash slot 0", result));
     check_reg(REG_STASH_COUNT);
     check_reg(REG_STATUS);
+
+    // bank-full from each of the other banks: each becomes the spare in turn
+    // and the narrow positions abort the rehash of region 0 into it
+    for (int target = 0; target < 4; target++) begin
+      if (target == region_map[0])
+        continue;
+      if (spare != target) begin
+        for (int r = 0; r < 4; r++)
+          if (region_map[r] == target)
+            region = r;
+        write_positions(spare, spread);
+        migrate(region, rehash_cycles);
+      end
+      write_positions(target, narrow);
+      migrate(0, rehash_cycles);
+      if (result_code != CODE_ABORTED)
+        fail($sformatf("bench: the narrow positions did not abort in the model for bank %0d", target));
+      check_reg(REG_STASH_COUNT);
+      check_reg(REG_STATUS);
+    end
+    sweep_targets();
     wait_cycles(100);
   endtask
 
@@ -1453,6 +1552,9 @@ module atcam_tb;
     header[20] = 1;
     void'(ring_send(header, 32'hdead_beef));
     check_reg(REG_THRESHOLD);
+
+    // two read requests before a collect
+    read_two(REG_VERSION, REG_THRESHOLD);
 
     // FIFO overflow: back-to-back insert commands, each holding the pop for
     // its bank round trip, until a frame is dropped
@@ -1650,6 +1752,7 @@ module atcam_tb;
 
   // S1, S2, S3 and the busy codes.
   task automatic test_commands();
+    positions_t positions;
     logic [31:0] data;
     logic [31:0] result;
     logic [127:0] value;
@@ -1670,7 +1773,11 @@ module atcam_tb;
     expect_code(result, CODE_BUSY);
     wait_ready();
 
-    // registers
+    // registers, the rule store's at their reset values first
+    for (int i = 0; i < 9; i++)
+      check_reg(REG_READBACK + 16'(i));
+    for (int i = 0; i < 9; i++)
+      check_reg(REG_STAGE + 16'(i));
     check_reg(REG_VERSION);
     check_reg(REG_STATUS);
     check_reg(REG_THRESHOLD);
@@ -1679,6 +1786,19 @@ module atcam_tb;
       check_reg(REG_POSITION + 16'h20 + 16'(i));
     post(REG_THRESHOLD, 32'hffff_ffc7);
     check_reg(REG_THRESHOLD);
+
+    // every position of every bank while all are empty, then back to reset;
+    // no position keeps its reset value
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 14; i++)
+        positions[i] = 7'(127 - i - 3 * b);
+      write_positions(b, positions);
+    end
+    for (int i = 0; i < 64; i++)
+      check_reg(REG_POSITION + 16'(i));
+    for (int b = 0; b < 4; b++)
+      write_positions(b, default_positions());
+    check_reg(REG_POSITION + 16'h3d);
     post(16'h006, 32'h1234_5678);
     check_reg(16'h006);
     check_reg(16'h0ff);
@@ -1686,6 +1806,12 @@ module atcam_tb;
     check_reg(16'h200);
     post(REG_COMMAND, 32'h0000_0000);
     check_reg(REG_RESULT);
+
+    // a staged word write leaves the staged ID alone
+    post(REG_STAGE + 16'h8, 32'h0000_5a5a);
+    post(REG_STAGE + 16'h0, 32'h1234_0f0f);
+    post(REG_STAGE + 16'h5, 32'h8765_4321);
+    check_reg(REG_STAGE + 16'h8);
 
     // S2: occupied entry and the reserved id
     insert_rule(10, value, mask, 16'h0700, result);
@@ -1704,6 +1830,30 @@ module atcam_tb;
     check_reg(REG_READBACK + 16'h8);
     check_reg(REG_STAGE + 16'h8);
     check_reg(REG_STAGE + 16'h2);
+
+    // a rule store write and read popped back to back behind an insert
+    insert_rule(12, value ^ 128'h3, mask, 16'h0708, result);
+    add_target(value ^ 128'h3, mask);
+    stage_rule(value ^ 128'h5, mask, 16'h0709);
+    command(CMD_INSERT, 13);
+    add_target(value ^ 128'h5, mask);
+    post(REG_STAGE + 16'h0, 32'hcafe_0001);
+    check_reg(REG_STAGE + 16'h1);
+    post(REG_STAGE + 16'h4, 32'hcafe_0002);
+    check_reg(REG_STAGE + 16'h8);
+    finish_command();
+
+    // two reads popped back to back behind two inserts, at a few phases of
+    // the ring clock
+    for (int n = 0; n < 6; n++) begin
+      stage_rule(value ^ 128'(9 + 16 * n), mask, 16'h070a + 16'(n));
+      command(CMD_INSERT, 40 + 2 * n);
+      command(CMD_INSERT, 41 + 2 * n);
+      add_target(value ^ 128'(9 + 16 * n), mask);
+      read_two(REG_VERSION, REG_THRESHOLD);
+      finish_command();
+      wait_cycles(n);
+    end
 
     // S3: the spare's region is refused
     insert_rule(3 * 512 + 1, value, mask, 16'h0702, result);
@@ -1758,12 +1908,32 @@ module atcam_tb;
     insert_rule(601, value, mask, 16'h0706, result);
     expect_code(result, CODE_OK);
     check_reg(REG_STATUS);
+
+    // rules only at the end of region 2: no key may miss them while the
+    // rehash hands them over to the other bank
+    target_value.delete();
+    target_mask.delete();
+    for (int k = 0; k < 4; k++) begin
+      value = rng.bits128();
+      mask = rng.sparse_mask(need_mask(default_positions()), 1);
+      insert_rule(2 * 512 + 511 - k, value, mask, 16'h0720 + 16'(k), result);
+      expect_code(result, CODE_OK);
+      add_target(value, mask);
+      key_mode = KEYS_TARGETS;
+      target_misses = 0;
+      migrate(2, rehash_cycles);
+      wait_cycles(50);
+      if (target_misses != 0)
+        fail($sformatf("%0d misses on the last rules of a region across its rehash", target_misses));
+      key_mode = KEYS_MIXED;
+    end
     wait_cycles(100);
   endtask
 
   // Constrained-random mix checked against the model.
   task automatic test_random();
     positions_t positions;
+    logic [6:0] bucket;
     logic [127:0] popular;
     logic [127:0] value;
     logic [127:0] mask;
@@ -1790,7 +1960,9 @@ module atcam_tb;
       if (choice < 55) begin
         region = int'(rng.below(4));
         entry = region * 512 + int'(rng.below(16)) * 32 + int'(rng.below(4));
-        value = steer_value(rng.bits128(), banks[region_map[region]].positions, 7'(rng.below(6)));
+        // a few crowded buckets, and single rules anywhere else
+        bucket = rng.below(2) == 0 ? 7'(rng.below(6)) : 7'(rng.below(128));
+        value = steer_value(rng.bits128(), banks[region_map[region]].positions, bucket);
         case (rng.below(5))
           0: mask = rng.sparse_mask('0, 1);
           1: mask = rng.sparse_mask(need_mask(banks[region_map[region]].positions), 2);
@@ -1887,8 +2059,10 @@ module atcam_tb;
     core_pin_last = 0;
     trace_ring = $test$plusargs("trace_ring");
     check_x = 0;
+    // The ring reset reaches ring_out_valid through its synchronizer, so the
+    // first edges from power-up count as edges before the reset.
     for (int i = 0; i < 4; i++)
-      ring_sample[i] = 0;
+      ring_sample[i] = 1;
     for (int i = 0; i < HISTORY; i++)
       hist_valid[i] = 0;
     for (int i = 0; i < SLOTS; i++)
