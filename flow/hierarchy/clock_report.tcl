@@ -1,5 +1,5 @@
 set ::env(FLAT_STEP) link
-source flow/lib/flat_timing.tcl
+source flow/hierarchy/flat_timing.tcl
 
 set clock_name clk
 set levels [list $top]
