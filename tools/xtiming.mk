@@ -63,18 +63,18 @@ xtiming_check_args = --pending signoff/pending --top-estimate "$(FLAT_TOP_ESTIMA
 
 flat-top-estimate:
 	@mkdir -p $(XTIMING_DIR)
-	$(if $(FLAT_TOP_ESTIMATE),$(call xtiming_command,flow/lib/flat_timing.tcl,estimate,func,slow,,$(XTIMING_DIR)/estimate.log))
+	$(if $(FLAT_TOP_ESTIMATE),$(call xtiming_command,flow/hierarchy/flat_timing.tcl,estimate,func,slow,,$(XTIMING_DIR)/estimate.log))
 
 $(addprefix flat-timing-,$(XTIMING_SESSIONS)): flat-timing-%: flat-top-estimate
 	@rm -f $(XTIMING_DIR)/timing_$*.rpt
-	$(call xtiming_command,flow/lib/flat_timing.tcl,time,$(call xtiming_mode,$*),$(call xtiming_corner,$*),$(XTIMING_DIR)/timing_$*.rpt,$(XTIMING_DIR)/timing_$*.log)
+	$(call xtiming_command,flow/hierarchy/flat_timing.tcl,time,$(call xtiming_mode,$*),$(call xtiming_corner,$*),$(XTIMING_DIR)/timing_$*.rpt,$(XTIMING_DIR)/timing_$*.log)
 
 flat-timing: $(addprefix flat-timing-,$(XTIMING_SESSIONS))
 	$(or $(PYTHON_EXE),python3) scripts/flat_check.py $(xtiming_check_args) | tee $(XTIMING_DIR)/timing_summary.txt
 
 $(addprefix clock-report-,$(XTIMING_SESSIONS)): clock-report-%: flat-top-estimate
 	@rm -f $(XTIMING_DIR)/clock_$*.rpt
-	$(call xtiming_command,flow/lib/clock_report.tcl,time,$(call xtiming_mode,$*),$(call xtiming_corner,$*),$(XTIMING_DIR)/clock_$*.rpt,$(XTIMING_DIR)/clock_$*.log)
+	$(call xtiming_command,flow/hierarchy/clock_report.tcl,time,$(call xtiming_mode,$*),$(call xtiming_corner,$*),$(XTIMING_DIR)/clock_$*.rpt,$(XTIMING_DIR)/clock_$*.log)
 
 clock-report: $(addprefix clock-report-,$(XTIMING_SESSIONS))
 	$(or $(PYTHON_EXE),python3) scripts/clock_check.py $(xtiming_check_args) | tee $(XTIMING_DIR)/clock_summary.txt
