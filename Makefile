@@ -158,6 +158,23 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/early_$*
 
+# SIGN-OFF
+# Every level to GDS, the whole sign-off of each level one at a time (the
+# top last, since it reads its partitions' runs), then the project's own
+# checks. It runs outside CI. Every step runs even when an earlier one
+# fails, so that one run lists every miss.
+SIGNOFF_WHOLE_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	@rm -f $(BUILD)/signoff.failed
+	$(MAKE) final || touch $(BUILD)/signoff.failed
+	signoff run signoff/atcam_bank.toml -j $(SIGNOFF_WHOLE_JOBS) || touch $(BUILD)/signoff.failed
+	signoff run signoff/atcam_rstore.toml -j $(SIGNOFF_WHOLE_JOBS) || touch $(BUILD)/signoff.failed
+	signoff run signoff/atcam.toml -j $(SIGNOFF_WHOLE_JOBS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k check-floorplan check-vt check-scan check-selftest sim-xcheck flat-timing clock-report || touch $(BUILD)/signoff.failed
+	@test ! -f $(BUILD)/signoff.failed
+
 # CONTINUOUS INTEGRATION
 # The test command. It stops at the first failing step.
 .PHONY: ci
