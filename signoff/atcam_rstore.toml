@@ -73,6 +73,8 @@ model = ["views/fakeram_256x128.v"]
 # The top bench simulates the banks around the rule store, so their memory needs its model.
 [[macro]]
 name = "ram_1r1w_128x64"
+lef = "views/ram_1r1w_128x64.lef"
+lib = { slow = "views/ram_1r1w_128x64.lib", typical = "views/ram_1r1w_128x64.lib", fast = "views/ram_1r1w_128x64.lib" }
 model = ["views/ram_1r1w_128x64.v"]
 
 # SCAN

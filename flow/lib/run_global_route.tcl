@@ -1,0 +1,35 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$design/setup.tcl
+source flow/$design/clock.tcl
+source flow/$design/route.tcl
+
+load_corner_stage cts
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# FIRST ROUTE
+file mkdir $build_dir/reports
+global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage_summary grt_first
+
+# TIMING REPAIR
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+# Hold buffers on long nets can break the slew limit, so limits are mended
+# after timing.
+repair_design
+repair_scan_enable_tree $scan_enable_port
+detailed_placement
+check_placement -verbose
+
+# SECOND ROUTE
+global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage_summary grt
+check_antennas -report_file $build_dir/reports/grt_antenna.rpt
+if {[info exists loop_from]} {
+  report_checks -path_delay max -from [get_cells $loop_from] -to [get_cells $loop_to] \
+    -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/grt_loop.rpt
+}
+write_guides $build_dir/route.guide
+save_stage grt

@@ -1,0 +1,42 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/lib/markers.tcl
+source flow/$design/setup.tcl
+source flow/$design/route.tcl
+
+load_corner_stage grt
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+read_guides $build_dir/route.guide
+
+# DETAILED ROUTE
+# A route that ends with violations is taken up once more from where it
+# stopped, which has cleared the last few shorts.
+file mkdir $build_dir/reports
+set drc_report $build_dir/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+if {[file size $drc_report] > 0} {
+  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+}
+
+# CELLS UNDER LEFT MARKERS
+# A marker that two passes leave is a pin the router cannot reach as the
+# cells stand. The cells under it are moved a few sites, their nets lose
+# their wires, and the route is taken up again.
+if {[file size $drc_report] > 0} {
+  global_route -start_incremental
+  set moved [move_cells_at_markers $drc_report 4]
+  detailed_placement
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+}
+check_antennas -report_file $build_dir/reports/route_antenna.rpt
+
+save_stage route
