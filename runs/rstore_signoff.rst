@@ -1,0 +1,72 @@
+========================
+Rule store sign-off runs
+========================
+
+The rule store went through the same stages as the bank, with the fixes
+that the bank's sign-off runs had asked for already in the flow: input port
+buffers, slew repair after each timing repair, the scan enable tree
+repaired with its case analysis lifted, and setup and hold margins of 10 and
+12 ps. Global routing used 17.6% of the tracks with no overflow, and the
+detailed route closed with no marker.
+
+First run
+=========
+
+Every layout and timing check stopped before it ran:
+
+.. code-block:: text
+
+   ERROR slack        0 of 1 items passed, 0 s
+         error run: macro ram_1r1w_128x64: there is no file (no lef given)
+
+The configuration names the bank's memory, because the top testbench
+simulates the banks around the rule store, but gave it a model only. Its
+LEF and Liberty views were added to that entry, as the top's configuration
+has them. The layout was not changed.
+
+Second run
+==========
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 82 of the die's 408 windows; --seed draws others
+   SIGNOFF PASS atcam_rstore: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Router (final stage)
+     - Sign-off
+   * - Setup WNS (ps)
+     - +39.6
+     - +46.5
+   * - Hold WNS (ps)
+     - +6.7
+     - +1.2
+   * - Clock skew, port skew (ps)
+     -
+     - 17.3, 11.5
+   * - Clock latency at SS (ps)
+     -
+     - 211
+   * - Static drop
+     -
+     - 0.38%
+   * - Power (mW)
+     -
+     - 136.2 (134.7 in the memories)
+   * - Cells, area (um2)
+     - 7,245, 1,022
+     - 7,245, 1,022
+   * - SLVT share
+     - 18.6%
+     -
+
+Hold at sign-off is 5.5 ps below the router's figure, so the margin of 12 ps
+at the tree and global route stages leaves little. The memories have no GDS
+and are black boxes in drc and lvs.

@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+One row per layout run that decided something. Slacks are in ps, with the
+five percent derates, over both modes (func, shift) and the slow and fast
+corners. Up to global routing they rest on estimated wires, and from the
+final stage on the router's extraction. Sign-off rows give sign-off's own
+figures. Area is that of the standard cells without fill and taps, and the
+memory figures rest on a typical-only view, so every slack is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - bank, first route
+     - ``atcam_bank``
+     - detailed route
+     - +6.9
+     - 0
+     - +4.9
+     - 0
+     - 81
+     - 8,690
+     - ``bank_route_pins.rst``
+   * - bank, sign-off 1
+     - ``atcam_bank``
+     - sign-off
+     - +12.5
+     - 0
+     - +5.9
+     - 0
+     - 1
+     - 8,694
+     - ``bank_signoff.rst``
+   * - bank, sign-off 2
+     - ``atcam_bank``
+     - sign-off
+     - +30.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 8,865
+     - ``bank_signoff.rst``
+   * - bank, sign-off 3
+     - ``atcam_bank``
+     - sign-off (PASS)
+     - +25.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 8,844
+     - ``bank_signoff.rst``
+   * - rule store, sign-off 2
+     - ``atcam_rstore``
+     - sign-off (PASS)
+     - +46.5
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 1,022
+     - ``rstore_signoff.rst``
+   * - top, first route
+     - ``atcam``
+     - global route
+     - -469.9
+     - -33,700
+     - -349.1
+     - 0
+     - not routed
+     - 135,587 with partitions
+     - ``top_global_route.rst``
+   * - top, second route
+     - ``atcam``
+     - global route
+     - -748.8
+     - -40,898
+     - -40.4
+     - 0
+     - not routed
+     - 135,608 with partitions
+     - ``top_global_route.rst``

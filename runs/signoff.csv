@@ -1,0 +1,29 @@
+name,figure,value
+atcam_bank,bench_bank_latency_cycles,8
+atcam_bank,cell_area_um2,8843.95
+atcam_bank,core_area_um2,22285.1
+atcam_bank,die_area_um2,22960
+atcam_bank,excepted_endpoints,0
+atcam_bank,exceptions,3
+atcam_bank,hold_slack_ns,0.006403
+atcam_bank,period_ns,0.709
+atcam_bank,power_mw,191.563
+atcam_bank,setup_slack_ns,0.025906
+atcam_bank,synth_cells,38489
+atcam_bank,timed_endpoints,61009
+atcam_bank,wire_length_um,467654
+atcam_rstore,bench_latency_cycles,13
+atcam_rstore,bench_rehash_cycles,565
+atcam_rstore,bench_search_rate_pct,100
+atcam_rstore,cell_area_um2,1021.68
+atcam_rstore,core_area_um2,39529.8
+atcam_rstore,die_area_um2,40460
+atcam_rstore,excepted_endpoints,0
+atcam_rstore,exceptions,3
+atcam_rstore,hold_slack_ns,0.001165
+atcam_rstore,period_ns,0.709
+atcam_rstore,power_mw,136.199
+atcam_rstore,setup_slack_ns,0.046532
+atcam_rstore,synth_cells,4123
+atcam_rstore,timed_endpoints,9807
+atcam_rstore,wire_length_um,424724
