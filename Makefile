@@ -175,6 +175,30 @@ signoff:
 	$(MAKE) -k check-floorplan check-vt check-scan check-selftest sim-xcheck flat-timing clock-report || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
+# LAYOUT STAGE CHECKS
+# Each level is judged at the last stage that CI builds for it: the
+# partitions routed, the top at global routing until it first routes.
+.PHONY: layout-ci check-stage check-stage-selftest
+layout-ci:
+	$(MAKE) final-atcam_bank final-atcam_rstore global-route-atcam
+
+check-stage:
+	@failed=0; \
+	python3 scripts/check_stage.py atcam_bank final --build $(BUILD) || failed=1; \
+	python3 scripts/check_stage.py atcam_rstore final --build $(BUILD) || failed=1; \
+	python3 scripts/check_stage.py atcam grt --build $(BUILD) || failed=1; \
+	exit $$failed
+
+# Bad stage reports that the stage check must reject.
+check-stage-selftest:
+	@python3 scripts/check_stage.py clean final --build tests/checks/stage --pending /dev/null > /dev/null
+	@for case in negative markers garbled; do \
+	  if python3 scripts/check_stage.py $$case final --build tests/checks/stage --pending /dev/null > /dev/null; then \
+	    echo "stage check passed the bad case $$case"; exit 1; \
+	  fi; \
+	done; \
+	echo "stage check rejects every bad case"
+
 # CONTINUOUS INTEGRATION
 # The test command. It stops at the first failing step.
 .PHONY: ci
@@ -186,4 +210,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-vt
 	$(MAKE) check-selftest
-	$(MAKE) equiv
+	$(MAKE) layout-ci
+	$(MAKE) check-stage
+	$(MAKE) check-stage-selftest
+	$(MAKE) equiv-atcam_bank equiv-atcam_rstore EQUIV_STAGE=final
+	$(MAKE) equiv-atcam
