@@ -19,29 +19,34 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized, floorplanned
-and placed at full size, and the bank is being taken through the clock tree
-and routing. The RTL is not frozen. Open items stand in `signoff/pending`
-and in the table below.
+The design is **not signed off**. The bank and the rule store are routed and
+each has a whole sign-off run that ends in SIGNOFF PASS. The top is placed
+and its clock tree and global route are built, but its tree is far too
+deep along the strip and setup misses by about 750 ps, so it is not routed
+and not signed off. The RTL is not frozen, and the ECO revision is not
+started. Open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | placed WNS +29.9 ps (bank), +21.9 ps (rule store), +8.3 ps (top), ideal clocks | `runs/place.rst` |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +25.9 ps (bank), +46.5 ps (rule store); top at global route -749 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_global_route.rst` |
+| Hold at FF | met | sign-off hold slack +6.4 ps (bank), +1.2 ps (rule store); top -40 ps at global route | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | bench run `workload` |
 | Searches per key, migration included | 100% | 100% | bench run `workload` |
 | Full-bank rehash | 2,200 cycles or less | 564 cycles (upper bound) | bench run `workload` |
-| SLVT share of cells | 28% or less per level | 6.7% (bank), 10.3% (rule store), 8.3% (top), placed | `runs/place.rst` |
+| Insert loop setup slack, routed bank | 50 ps or more | +95.2 ps (sign-off's extraction), +79.2 ps (the router's) | `runs/bank_insert_loop.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 17.8% (top at global route) | `runs/runs.rst` |
+| Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.38% (rule store); top not run | bank and rule store sign-off runs |
 | Starting utilization | bank 62%, rule store 64% | 62%, 62.3% | `runs/floorplan.rst` |
 | Channels between partitions | 12 um or less | 10 um | `runs/floorplan.rst` |
 | Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | `runs/floorplan.rst` |
-| Insert loop setup slack, routed | 50 ps or more | +100.6 ps at placement; routed figure pending | `runs/place.rst` |
-| Static IR drop | 3% per rail | not measured yet | |
-| Cells | about 293,000 placed | about 193,000 placed (the plan's estimate was high; nothing is padded) | `runs/sizing.rst` |
+| Cells | about 293,000 placed | about 246,000 placed: 53,813 per bank, 7,245 in the rule store, 23,731 of the top's own at global route (the plan's estimate was high; nothing is padded) | `runs/sizing.rst`, `runs/runs.rst` |
 
 Figures that rest on the SRAM macros' typical-only timing views are
-estimates.
+estimates. Flat timing across the hierarchy (`make flat-timing`) runs on
+the top's global-route estimate; its misses are listed in
+`signoff/pending` (`runs/flat_timing.rst`).
 
 ## Building
 
@@ -53,6 +58,9 @@ is read where it lies (`$FLOW_HOME/platforms/asap7`).
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan and placement of every level |
+| `make final` | clock tree, routing, fill, final DEF and GDS of every level |
+| `make signoff` | every level to GDS, the whole sign-off of each level, and the project's own checks (outside CI) |
+| `make equiv` | equivalence of each level's last layout netlist with the RTL |
 | `make sim-top sim-bank` | the testbenches in the simulator |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
 | `make ci` | what CI runs (the test command below) |
