@@ -204,6 +204,7 @@ check-stage-selftest:
 .PHONY: ci
 ci:
 	$(MAKE) model-test
+	$(MAKE) sim-xcheck
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) early
