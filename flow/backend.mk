@@ -7,9 +7,9 @@ PYTHON_EXE ?= python3
 BACKEND_LIB := flow/lib/corners.tcl flow/lib/markers.tcl flow/lib/run_cts.tcl flow/lib/run_global_route.tcl \
   flow/lib/run_route.tcl flow/lib/run_final.tcl flow/lib/run_views.tcl flow/lib/run_loop.tcl
 FLOW_LIB := $(filter-out $(BACKEND_LIB),$(FLOW_LIB))
-level_scripts = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl,$(wildcard flow/$(1)/*.tcl))
+level_scripts = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/trunk.tcl,$(wildcard flow/$(1)/*.tcl))
 backend_scripts = flow/lib/common.tcl flow/lib/corners.tcl flow/$(1)/setup.tcl \
-  $(wildcard flow/$(1)/clock.tcl flow/$(1)/route.tcl)
+  $(wildcard flow/$(1)/clock.tcl flow/$(1)/trunk.tcl flow/$(1)/route.tcl)
 
 # Stage scripts read the shift constraints beside the functional ones.
 shift_sdc = $(subst _func.sdc,_shift.sdc,$(SDC_$(1)))

@@ -92,3 +92,13 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - not routed
      - 135,608 with partitions
      - ``top_global_route.rst``
+   * - top, own clock trunk
+     - ``atcam``
+     - global route
+     - -662.7
+     - -43,236
+     - -1.8
+     - 1
+     - not routed
+     - 135,608 with partitions
+     - ``top_clock_tree.rst``

@@ -17,9 +17,14 @@ repair_scan_enable_tree $scan_enable_port
 # CLOCK TREE
 # The router's tree builder takes each memory clock pin as a sink of the
 # register tree and balances it with the registers, so the pins stay on.
-set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+# A level with a trunk of its own (the top's strip) builds it instead.
+if {[file exists flow/$design/trunk.tcl]} {
+  source flow/$design/trunk.tcl
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+}
 
 # TIMING REPAIR
 read_timing_after_tree
