@@ -150,10 +150,13 @@ clock tree and routing.
        passes about 240 ps. Sign-off counts from the mean and does not see
        it.
      - serious
-     - K0 and O are clocked from a short early branch of at most 150 ps at SS
-       and listed for sign-off as registers clocked apart for pin timing.
-     - sign-off clocks at the top and the branch latency of the top's clock
-       tree (pending)
+     - Planned: K0 and O clocked from a short early branch of at most
+       150 ps at SS and listed for sign-off as registers clocked apart for
+       pin timing. The first trunk reached O in 207 ps at best, an early K0
+       missed the mean-referenced key budget by 53 ps, and an early O failed
+       hold at the result port, so the branch was not kept. Still open.
+     - top clock trunk runs (``runs/top_clock_tree.rst``), not met; sign-off
+       clocks at the top (pending)
 
 The reviews also checked these and found them sound: a full-region rehash in
 at most 531 cycles against 2,200, back-to-back inserts to one bucket, a search

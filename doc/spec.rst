@@ -644,6 +644,13 @@ K0 and O sit outside sign-off's window around the mean arrival, so the top's
 sign-off configuration lists them as registers clocked apart for pin timing,
 with this reason.
 
+The branch is not built yet. On the first trunk (``runs/top_clock_tree.rst``)
+the fastest branch reached O in 207 ps, because O lies about 400 um from the
+pin, an early K0 missed the key budget against the mean by 53 ps, and an
+early O failed hold at the result port, whose minimum delay is 0 against the
+mean. The case stays open. Moving the ``clk`` pin west, over the key and
+result pins, or budgeting the ports against the pin, are the choices left.
+
 Power grid
 ==========
 

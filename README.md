@@ -21,17 +21,17 @@ outcome wherever requests meet). The review of the plan is in
 
 The design is **not signed off**. The bank and the rule store are routed and
 each has a whole sign-off run that ends in SIGNOFF PASS. The top is placed
-and its clock tree and global route are built, but its tree is far too
-deep along the strip and setup misses by about 750 ps, so it is not routed
-and not signed off. The RTL is not frozen, and the ECO revision is not
+and its clock, built from a trunk of its own along the strip, and global
+route are done, but setup misses by about 660 ps on long paths in the
+bands, so it is not routed and not signed off. The RTL is not frozen, and the ECO revision is not
 started. Open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +25.9 ps (bank), +46.5 ps (rule store); top at global route -749 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_global_route.rst` |
-| Hold at FF | met | sign-off hold slack +6.4 ps (bank), +1.2 ps (rule store); top -40 ps at global route | same runs |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +25.9 ps (bank), +46.5 ps (rule store); top at global route -663 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF | met | sign-off hold slack +6.4 ps (bank), +1.2 ps (rule store); top -1.8 ps at global route | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | bench run `workload` |
 | Searches per key, migration included | 100% | 100% | bench run `workload` |
 | Full-bank rehash | 2,200 cycles or less | 564 cycles (upper bound) | bench run `workload` |
