@@ -102,3 +102,13 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - not routed
      - 135,608 with partitions
      - ``top_clock_tree.rst``
+   * - top, band regions
+     - ``atcam``
+     - global route
+     - -307.9
+     - -4,004
+     - +10.2
+     - 1
+     - not routed
+     - 135,608 with partitions
+     - ``top_regions.rst``

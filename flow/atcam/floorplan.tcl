@@ -20,6 +20,45 @@ hold_in_region west [list 0 $core_bottom [expr {$west_width - $macro_halo}] $cor
   u_core_state_sync.* u_ring_state_sync.*
 }
 
+# Each column's registers that face its bank are held in the south band
+# under the bank's pins, and K1 in the north band above it. The placer keeps
+# every other cell, repair buffers and clock buffers included, out of these
+# boxes, so each box takes only the half of its band next to the pins.
+# R1 and the merge are left free, because the merge compares all four R1
+# registers in one cycle.
+set band_middle [expr {$south_band / 2.0}]
+set band_top [expr {$south_band - $macro_halo}]
+set north_bottom [expr {$south_band + $bank_height + $macro_halo}]
+set north_middle 159.6 ;# below the trunk row
+set rstore_pins_east 930.0 ;# past the rule store's south pins
+set bank_registers {west_ins_* east_ack_* east_cfg_* west_stash_count* west_overflow* west_empty*
+  u_ins_gate.* rst_repeat_n*}
+set bus_registers {east_rs_cfg_* east_cmd_* west_sts_* u_wdata_gate.* u_rdata_gate.*}
+for {set column 0} {$column < 4} {incr column} {
+  set bank_x [expr {$west_width + $channel + $column * ($bank_width + $channel)}]
+  set east [expr {$column < 3 ? $bank_x + 160 : $rstore_pins_east}]
+  set prefix "g_column\\\[$column\\\].u_column."
+  hold_in_region column$column [list [expr {$bank_x + 50}] $band_middle $east $band_top] \
+    [lmap name $bank_registers {string cat $prefix $name}]
+  hold_in_region key$column [list [expr {$bank_x + 60}] $north_bottom [expr {$bank_x + $bank_width}] $north_middle] \
+    [list "u_key_dist.g_k1\\\[$column\\\].*"]
+}
+
+# The rule store bus runs from the register file through every column to
+# the rule store's north pins. The last column's stage sits above the rule
+# store by those pins, and the other stages are spaced evenly along the
+# north band between it and the west region, above the trunk row.
+set bus_east 880.0
+set bus_step [expr {($bus_east - $west_width) / 4.0}]
+for {set column 0} {$column < 3} {incr column} {
+  set middle [expr {$west_width + ($column + 1) * $bus_step}]
+  hold_in_region bus$column [list [expr {$middle - 45}] 161.0 [expr {$middle + 45}] $core_top] \
+    [lmap name $bus_registers {string cat "g_column\\\[$column\\\].u_column." $name}]
+}
+set rstore_top [expr {$south_band + $rstore_height + $macro_halo}]
+hold_in_region bus3 [list 840.0 $rstore_top 940.0 [expr {$rstore_top + 14}]] \
+  [lmap name $bus_registers {string cat {g_column\[3\].u_column.} $name}]
+
 # PINS
 pins_on_edge top 0 $third {key_valid key_data*}
 pins_on_edge bottom 0 $third {res_valid res_hit res_id*}
