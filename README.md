@@ -22,21 +22,22 @@ outcome wherever requests meet). The review of the plan is in
 The design is **not signed off**. The bank and the rule store are routed and
 each has a whole sign-off run that ends in SIGNOFF PASS. The top is placed
 and its clock, built from a trunk of its own along the strip, and global
-route are done, but setup misses by about 660 ps on long paths in the
-bands, so it is not routed and not signed off. The RTL is not frozen, and the ECO revision is not
+route are done, with its band registers held beside their partitions, but
+setup misses by about 310 ps on long paths in the bands, so it is not
+routed and not signed off. The RTL is not frozen, and the ECO revision is not
 started. Open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +25.9 ps (bank), +46.5 ps (rule store); top at global route -663 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF | met | sign-off hold slack +6.4 ps (bank), +1.2 ps (rule store); top -1.8 ps at global route | same runs |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +25.9 ps (bank), +46.5 ps (rule store); top at global route -308 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_regions.rst` |
+| Hold at FF | met | sign-off hold slack +6.4 ps (bank), +1.2 ps (rule store); top +10.2 ps at global route | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | bench run `workload` |
 | Searches per key, migration included | 100% | 100% | bench run `workload` |
 | Full-bank rehash | 2,200 cycles or less | 564 cycles (upper bound) | bench run `workload` |
 | Insert loop setup slack, routed bank | 50 ps or more | +95.2 ps (sign-off's extraction), +79.2 ps (the router's) | `runs/bank_insert_loop.rst` |
-| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 17.8% (top at global route) | `runs/runs.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 23.4% (top at global route) | `runs/runs.rst` |
 | Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.38% (rule store); top not run | bank and rule store sign-off runs |
 | Starting utilization | bank 62%, rule store 64% | 62%, 62.3% | `runs/floorplan.rst` |
 | Channels between partitions | 12 um or less | 10 um | `runs/floorplan.rst` |
