@@ -100,9 +100,11 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	$(call stage,$(BUILD)/$*/place.odb,$(call place_inputs,$*),$(PNR_THREADS),$(call pnr_command,$*,flow/lib/run_place.tcl,$(BUILD)/$*/place.log))
 	@$(MAKE) --no-print-directory picture-$*
 
-# PARTITION VIEWS
-# The top places its partitions from these: an abstract LEF and a timing
-# view of each placed partition at each corner, written one corner a session.
+# PLACED PARTITION VIEWS
+# An abstract LEF and a timing view of each placed partition at each corner,
+# written one corner a session, for a look at the top before the partitions
+# are routed. They take the names of the routed views, which the top reads,
+# so a later make rebuilds those.
 abstract_inputs = $(BUILD)/$(1)/place.odb.sha256 flow/lib/run_abstract.tcl flow/lib/common.tcl $(SDC_$(1))
 abstract_stage = $(call stage,$(BUILD)/$(1)/$(1)_$(2).lib,$(call abstract_inputs,$(1)),$(2),CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_abstract.tcl,$(BUILD)/$(1)/abstract_$(2).log))
 
@@ -113,7 +115,9 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 	$(call abstract_stage,$*,fast)
 	@cp $(BUILD)/$*/$*_slow.lib.sha256 $(BUILD)/$*/$*.lef.sha256
 
-floorplan-atcam: $(addprefix abstract-,$(PARTITIONS))
+# The top is placed from its partitions' routed views, the same ones that
+# its clock tree and repair read, so a clean build and a rebuild agree.
+floorplan-atcam: $(addprefix views-,$(PARTITIONS))
 
 # PICTURES
 # The router's database is not readable by OpenROAD, so the picture is drawn

@@ -79,6 +79,9 @@ $(addprefix views-,$(PARTITIONS)): views-%: final-%
 	cp $(BUILD)/$*/final.spef $(BUILD)/$*/views/$*.spef
 	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_typical.lib \
 	  $(BUILD)/$*/views/$*_fast.lib $(BUILD)/$*/
+	for view in $*.lef $*_slow.lib $*_typical.lib $*_fast.lib; do \
+	  sha256sum $(BUILD)/$*/$$view | cut -c1-64 > $(BUILD)/$*/$$view.sha256; \
+	done
 
 # PICTURES
 .PHONY: $(addprefix final-picture-,$(LEVELS))
