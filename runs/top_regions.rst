@@ -232,3 +232,41 @@ Only the first placement seed was run. The top was not routed in detail and
 sign-off was not run on this placement. The failing ends of the state before
 were not counted in the same way (``runs/top_clock_tree.rst`` gives 330 for
 its run 11).
+
+Clean build
+===========
+
+The first CI run from a fresh checkout after this change gave other
+figures at the top's global route than the rebuild above:
+
+.. code-block:: text
+
+   OPEN  flow/atcam/grt/setup   worst setup slack -331.3 ps, total -4743.0 ps
+   FAIL  flow/atcam/grt/hold    worst hold slack -19.0 ps
+
+A clean build placed the top from the placed partitions' abstracts and
+then built its tree from the routed views, which were written under the
+same file names, so our rebuild had placed the top a second time from the
+routed views. The top's floorplan now waits for the routed views, and their
+copies carry content stamps of their own. A clean build in a fresh
+checkout then gave exactly the rebuild's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - Clean, placed from the abstracts (before)
+     - -331.3
+     - -4,743
+     - -19.0
+   * - Clean, placed from the routed views
+     - -307.9
+     - -4,004
+     - +10.2
+   * - Rebuild
+     - -307.9
+     - -4,004
+     - +10.2
