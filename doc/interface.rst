@@ -43,7 +43,8 @@ Top ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
-     - scan chains, one bit per chain
+     - scan chains, one bit per chain; ``scan_out`` is 0 while ``scan_en``
+       is 0
    * - ``key_valid``, ``key_data``
      - in
      - 1, 128
@@ -719,4 +720,5 @@ delay is 0. They are those of the first floorplan.
 
 In ``func`` the ``scan_out`` ports of the partitions have the nominal output
 budget of the top's, given in the design plan, section Clocks and modes, and
-``scan_in`` is held at 0. In ``shift`` the scan ports have 3 ns on each side.
+``scan_in`` is held at 0. The top gates each of its ``scan_out`` pins with
+``scan_en``, so in ``func`` they are constant and start no path. In ``shift`` the scan ports have 3 ns on each side.

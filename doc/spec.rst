@@ -416,11 +416,16 @@ ASAP7 scan flop has an asynchronous reset, so the synchronized reset asserts
 two cycles after the pin. The core reset state is also synchronized into the
 ring domain, and the ring reset state into the core domain.
 
-The synchronized core reset leaves the west region, and each bank column of
-the south band repeats it through one register for its bank, its band stage,
-K1 and R1. Column 3 also resets the rule store. The partitions are therefore
-released one edge after the west region, and every partition is out of reset
-before the first key reaches it.
+The synchronized core reset leaves the west region through two registers in
+each bank column. The first sits halfway between the west region and the
+bank and resets K1 and R1. The second sits under the bank's pins and resets
+the bank and its band stage. The rule store takes the reset from column 3's
+first register through a register of its own beside its pins. K1 and R1 are
+therefore released one edge after the west region and the partitions two
+edges after it, which is still the edge before the first key after reset
+reaches a bank. A single register per column had to carry the reset up to
+600 um in one cycle, and the rule store's reset pin leaves the top only
+about 370 ps.
 
 * A core reset alone empties the banks, resets the positions, the region map,
   the spare, the threshold and the register file, and restarts the rule store's
@@ -467,7 +472,11 @@ Scan
 Scan uses mux-D ASAP7 scan flops, which have only a QN output, so every chain
 inverts. The flops are swapped after floorplan and stitched by location after
 the first global placement. The RTL declares the scan ports at every level and
-ties the scan outputs to 0.
+ties the scan outputs to 0. At the top every ``scan_out`` pin is an AND of its
+chain's end and ``scan_en``: the RTL gates the partitions' chains, and the
+stitch adds the gate for the top's own chains. The chains in the banks and the
+rule store end 30 to 900 um from the west edge, and the gate keeps them off the
+functional timing.
 
 =========================  =============================  ========
 Chains                     Top pins                       Clock
@@ -498,7 +507,8 @@ budget 320 ps and the ring I/O budget 2.0 ns.
 
 ``scan_out`` carries no data in ``func``, but rather than a false path it gets
 a nominal output budget of 100 ps at every level, so that the mode needs no
-exception. ``scan_in`` is held at 0 in ``func``. In ``shift`` every port has
+exception. At the top the gate holds it at 0 in ``func``, so the budget times
+no path there. ``scan_in`` is held at 0 in ``func``. In ``shift`` every port has
 3 ns on each side.
 
 Memories

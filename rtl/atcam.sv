@@ -22,7 +22,9 @@ module atcam (
 
   // RESETS
   logic       west_rst_n;                   // synchronized core reset, west region
-  logic [3:0] bank_rst_n;                   // bank b, and the rule store with bank 3
+  logic [3:0] tap_rst_n;                    // K1 and R1 of bank b
+  logic [3:0] bank_rst_n;                   // bank b and its column
+  logic       rstore_rst_n;
   logic       ring_sync_n;
   logic       core_ready;                   // core out of reset, seen in the ring domain
   logic       ring_ready;                   // ring out of reset, seen in the core domain
@@ -57,6 +59,9 @@ module atcam (
 
   // SCAN
   // Chains are stitched after synthesis. The top's own chains take bits 13 to 15.
+  // Every scan output is held low while scan_en is low, because the bank and
+  // rule store chains end up to 900 um from the west edge and would otherwise
+  // start functional paths to the pins.
   logic       rstore_scan_out;
   logic [2:0] bank_scan_out [4];
 
@@ -65,7 +70,7 @@ module atcam (
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign top_scan_in = scan_in[15:13];
-  assign scan_out = {3'b000, rstore_scan_out, bank_scan_out[3], bank_scan_out[2], bank_scan_out[1], bank_scan_out[0]};
+  assign scan_out = scan_en ? {3'b000, rstore_scan_out, bank_scan_out[3], bank_scan_out[2], bank_scan_out[1], bank_scan_out[0]} : '0;
 
   // SEARCH PATH
   logic [3:0]   bank_key_valid;
@@ -77,7 +82,7 @@ module atcam (
   atcam_key_dist u_key_dist (
     .clk            (clk),
     .rst_n          (west_rst_n),
-    .bank_rst_n     (bank_rst_n),
+    .bank_rst_n     (tap_rst_n),
     .scan_en        (scan_en),
     .key_valid      (key_valid),
     .key_data       (key_data),
@@ -88,7 +93,7 @@ module atcam (
   atcam_merge u_merge (
     .clk            (clk),
     .rst_n          (west_rst_n),
-    .bank_rst_n     (bank_rst_n),
+    .bank_rst_n     (tap_rst_n),
     .bank_res_valid (bank_res_valid),
     .bank_res_hit   (bank_res_hit),
     .bank_res_id    (bank_res_id),
@@ -197,6 +202,7 @@ module atcam (
       .clk                (clk),
       .scan_en            (scan_en),
       .core_rst_n         (west_rst_n),
+      .tap_rst_n          (tap_rst_n[c]),
       .rst_n              (bank_rst_n[c]),
       .west_cfg_valid     (cfg_valid_bus[c]),
       .west_cfg_clear     (cfg_clear_bus[c]),
@@ -423,9 +429,16 @@ module atcam (
   );
 
   // RULE STORE
+  // Its pins lie about 480 um east of column 3's first reset register, so it
+  // takes the reset through a register of its own beside them, released with
+  // the banks.
+  always_ff @(posedge clk) begin
+    rstore_rst_n <= tap_rst_n[3];
+  end
+
   atcam_rstore u_rstore (
     .clk             (clk),
-    .rst_n           (bank_rst_n[3]),
+    .rst_n           (rstore_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[12]),
     .scan_out        (rstore_scan_out),

@@ -11,7 +11,8 @@ module atcam_column #(
 
   // RESET
   input  logic         core_rst_n,          // synchronized core reset from the west region
-  output logic         rst_n,               // column, bank and K1/R1 reset
+  output logic         tap_rst_n,           // K1, R1 and rule store reset, one edge after core_rst_n
+  output logic         rst_n,               // column and bank reset, two edges after core_rst_n
 
   // BANK CONFIGURATION, EASTBOUND
   input  logic [3:0]   west_cfg_valid,
@@ -97,16 +98,21 @@ module atcam_column #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // RESET REPEATER
-  // Every column takes the reset straight from the west region through one
-  // register, as the key takes K0 to K1, so every bank leaves reset before the
-  // first key after reset reaches it.
+  // RESET REPEATERS
+  // The reset crosses up to 900 um of the strip in two registers. The first
+  // is placed halfway and resets K1 and R1, so that K1 takes the first key
+  // after reset as before. The second is placed under the bank's pins and
+  // resets the bank and this stage, one edge later, which is still the edge
+  // before that key reaches the bank.
+  logic rst_stage_n;
   logic rst_repeat_n;
 
   always_ff @(posedge clk) begin
-    rst_repeat_n <= core_rst_n;
+    rst_stage_n <= core_rst_n;
+    rst_repeat_n <= rst_stage_n;
   end
 
+  assign tap_rst_n = rst_stage_n;
   assign rst_n = rst_repeat_n;
 
   // BANK CONFIGURATION

@@ -504,6 +504,10 @@ module atcam_tb;
                      res_valid, res_hit, res_id, ring_out_valid));
       return;
     end
+    if (!scan_en && scan_out !== '0) begin
+      fail($sformatf("scan_out %h while scan_en is low", scan_out));
+      return;
+    end
     if (key_cycle < 2)
       return;
     must_valid = hist_valid[slot] && hist_accepted[slot] && core_low_edge < key_cycle - 1;

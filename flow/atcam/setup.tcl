@@ -41,6 +41,9 @@ set scan_chains {
   {ring_clk scan_in[15] scan_out[15]}
 }
 set scan_band 10.0
+# The RTL gates the partitions' chains at the pins, and the stitch gates the
+# top's own.
+set scan_out_gate scan_en
 
 # PLACEMENT
 set place_density 0.62

@@ -12,7 +12,11 @@ if {[info exists padded_instances]} {
 global_placement -density $place_density -random_seed 1
 
 # SCAN STITCH
-stitch_scan_chains $scan_chains $scan_band
+if {[info exists scan_out_gate]} {
+  stitch_scan_chains $scan_chains $scan_band $scan_out_gate
+} else {
+  stitch_scan_chains $scan_chains $scan_band
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density -random_seed 1

@@ -232,9 +232,26 @@ proc connect_scan_out {port_name net} {
   }
 }
 
+# The pin takes the chain's end through an AND with the scan enable, so that
+# it is constant in functional mode.
+proc gate_scan_out {port_name net enable_port} {
+  set block [ord::get_db_block]
+  regexp {\[(\d+)\]} $port_name -> bit
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gate [odb::dbInst_create $block $master scan_out_gate_$bit]
+  $gate setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $enable_port] getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$bit]
+  [$gate findITerm Y] connect $gated
+  return $gated
+}
+
 # chains: a list of {clock_port scan_in_port scan_out_port} triples, in the
-# order in which the chains of one clock are cut from west to east.
-proc stitch_scan_chains {chains band_height} {
+# order in which the chains of one clock are cut from west to east. With an
+# enable port, every scan output is gated by it.
+proc stitch_scan_chains {chains band_height {gate_enable ""}} {
   set block [ord::get_db_block]
   set flops_by_clock [dict create]
   foreach inst [$block getInsts] {
@@ -273,6 +290,9 @@ proc stitch_scan_chains {chains band_height} {
           set previous [odb::dbNet_create $block [$flop getName]__scan_q]
           [$flop findITerm QN] connect $previous
         }
+      }
+      if {$gate_enable ne ""} {
+        set previous [gate_scan_out $scan_out $previous $gate_enable]
       }
       connect_scan_out $scan_out $previous
       lappend report "$scan_in -> $scan_out on $clock_port: [llength $flops] flops"
