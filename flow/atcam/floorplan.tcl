@@ -24,8 +24,6 @@ hold_in_region west [list 0 $core_bottom [expr {$west_width - $macro_halo}] $cor
 # under the bank's pins, and K1 in the north band above it. The placer keeps
 # every other cell, repair buffers and clock buffers included, out of these
 # boxes, so each box takes only the half of its band next to the pins.
-# R1 and the merge are left free, because the merge compares all four R1
-# registers in one cycle.
 set band_middle [expr {$south_band / 2.0}]
 set band_top [expr {$south_band - $macro_halo}]
 set north_bottom [expr {$south_band + $bank_height + $macro_halo}]
@@ -34,24 +32,49 @@ set rstore_pins_east 930.0 ;# past the rule store's south pins
 set bank_registers {west_ins_* east_ack_* east_cfg_* west_stash_count* west_overflow* west_empty*
   u_ins_gate.* rst_repeat_n*}
 set bus_registers {east_rs_cfg_* east_cmd_* west_sts_* u_wdata_gate.* u_rdata_gate.*}
+
+# K0 feeds all four K1 registers, so the outer K1 boxes take the half of
+# their bank's span that faces K0. K1 of banks 1 and 2 stay over the key pins.
+set key_spans {{100 164} {60 164} {60 164} {10 90}}
 for {set column 0} {$column < 4} {incr column} {
   set bank_x [expr {$west_width + $channel + $column * ($bank_width + $channel)}]
   set east [expr {$column < 3 ? $bank_x + 160 : $rstore_pins_east}]
   set prefix "g_column\\\[$column\\\].u_column."
   hold_in_region column$column [list [expr {$bank_x + 50}] $band_middle $east $band_top] \
     [lmap name $bank_registers {string cat $prefix $name}]
-  hold_in_region key$column [list [expr {$bank_x + 60}] $north_bottom [expr {$bank_x + $bank_width}] $north_middle] \
+  lassign [lindex $key_spans $column] key_west key_east
+  hold_in_region key$column [list [expr {$bank_x + $key_west}] $north_bottom [expr {$bank_x + $key_east}] $north_middle] \
     [list "u_key_dist.g_k1\\\[$column\\\].*"]
 }
 
+# K0 sits at the east end of the key pins, in the upper half of the north
+# band, between the first two bus stages.
+hold_in_region key_input {285.0 161.0 380.0 164.9} {u_key_dist.k0_* u_key_dist.u_k0_gate.*}
+
+# The first reset register of each column sits halfway between the west
+# region and the column's loads, in the gaps that the column boxes leave.
+set reset_x {70.0 192.0 244.0 386.0}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $reset_x $column]
+  hold_in_region reset$column [list $x $band_middle [expr {$x + 8.0}] $band_top] \
+    [list "g_column\\\[$column\\\].u_column.rst_stage_n*"]
+}
+hold_in_region reset_rstore [list 884.0 $core_bottom 894.0 [expr {$band_middle - 0.1}]] {rstore_rst_n*}
+
+# R1, the merge and O are held together under the result pins, so that the
+# four-way compare from R1 to the merge register runs over short wires. The
+# banks' result outputs leave from registers and carry the long wires to R1.
+hold_in_region merge [list 285.0 $core_bottom 325.0 [expr {$band_middle - 0.1}]] {u_merge.*}
+
 # The rule store bus runs from the register file through every column to
 # the rule store's north pins. The last column's stage sits above the rule
-# store by those pins, and the other stages are spaced evenly along the
-# north band between it and the west region, above the trunk row.
-set bus_east 880.0
-set bus_step [expr {($bus_east - $west_width) / 4.0}]
+# store by those pins, and the other stages are spaced along the north band
+# between it and the west region, above the trunk row. The first stage is
+# nearer the west region, because the register file's read multiplexer
+# follows it in the same cycle.
+set bus_middles {170.0 430.0 660.0}
 for {set column 0} {$column < 3} {incr column} {
-  set middle [expr {$west_width + ($column + 1) * $bus_step}]
+  set middle [lindex $bus_middles $column]
   hold_in_region bus$column [list [expr {$middle - 45}] 161.0 [expr {$middle + 45}] $core_top] \
     [lmap name $bus_registers {string cat "g_column\\\[$column\\\].u_column." $name}]
 }
