@@ -135,10 +135,10 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 include $(wildcard flow/backend.mk ci.mk)
 
 # README PICTURE
-# The committed picture is a reduced copy of the top's layout picture.
+# The committed picture is a reduced copy of the top's routed layout picture.
 .PHONY: readme-picture
-readme-picture: picture-atcam
-	convert $(BUILD)/atcam/place.png -resize 1200x doc/images/atcam_place.png
+readme-picture: final-picture-atcam
+	convert $(BUILD)/atcam/final.png -resize 1200x doc/images/atcam_final.png
 
 # MODEL
 .PHONY: model-test
@@ -180,17 +180,16 @@ signoff:
 	@test ! -f $(BUILD)/signoff.failed
 
 # LAYOUT STAGE CHECKS
-# Each level is judged at the last stage that CI builds for it: the
-# partitions routed, the top at global routing until it first routes.
+# Every level is built to its final routed database and judged there.
 .PHONY: layout-ci check-stage check-stage-selftest
 layout-ci:
-	$(MAKE) final-atcam_bank final-atcam_rstore global-route-atcam
+	$(MAKE) final-atcam_bank final-atcam_rstore final-atcam
 
 check-stage:
 	@failed=0; \
-	python3 scripts/check_stage.py atcam_bank final --build $(BUILD) || failed=1; \
-	python3 scripts/check_stage.py atcam_rstore final --build $(BUILD) || failed=1; \
-	python3 scripts/check_stage.py atcam grt --build $(BUILD) || failed=1; \
+	for level in $(LEVELS); do \
+	  python3 scripts/check_stage.py $$level final --build $(BUILD) || failed=1; \
+	done; \
 	exit $$failed
 
 # Bad stage reports that the stage check must reject.
@@ -218,5 +217,4 @@ ci:
 	$(MAKE) layout-ci
 	$(MAKE) check-stage
 	$(MAKE) check-stage-selftest
-	$(MAKE) equiv-atcam_bank equiv-atcam_rstore EQUIV_STAGE=final
-	$(MAKE) equiv-atcam
+	$(MAKE) equiv EQUIV_STAGE=final

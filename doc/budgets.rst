@@ -21,11 +21,16 @@ Where the paths run
 The top's floorplan places every register that faces a partition close to
 the partition edge it talks to.
 
-* K1, the key repeater of each bank, sits in the north band directly above
-  its bank. The bank's key pins are on its north edge, so the wire from K1
-  to the pin is about 20 um.
-* R1, the result repeater, sits in the south band directly below the bank's
-  result pins, again about 20 um away.
+* K1, the key repeater of each bank, sits in the north band above its bank.
+  The bank's key pins are on its north edge, so the wire from K1 to the pin
+  is about 20 um. K1 of banks 0 and 3 sits on the half of the bank that
+  faces K0, up to about 110 um from the pins, which the top's share of the
+  key input (350 ps against the 170 ps counted below) covers.
+* R1, the result repeater, sits with the merge and O under the result pins.
+  The banks' result outputs leave from registers, so the wires of up to
+  350 um run from the bank's pins to R1 in the top's share, and the merge's
+  compare stays short. R1 was first placed under each bank's result pins,
+  and the compare from R1 to the merge then missed by 90 ps.
 * The insert bus, the responses, the bank configuration bus, the status bits
   and the synchronized reset pass through a register stage of the south band
   in each bank column (``atcam_column``). Such a band register can be up to
@@ -130,7 +135,8 @@ The shares are made up as follows.
   bank has a pin buffer, one buffer into the cloned B0 registers and their
   setup.
 * Result output. The bank has B7's clock to output and one buffer over 20 um.
-  The top has only R1's setup.
+  The top has R1's setup and, since R1 sits with the merge, a buffered wire of
+  up to 350 um, which the 474 ps left cover.
 * Band inputs. The top has the band register, one buffer and one 100 um
   buffered wire. The bank has one buffer and its input register's setup.
 * Band outputs. The bank has the register and one buffer. The top has the

@@ -112,3 +112,33 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - not routed
      - 135,608 with partitions
      - ``top_regions.rst``
+   * - top, scan gates, two-stage reset, regions
+     - ``atcam``
+     - global route
+     - -173.4
+     - -3,306
+     - -18.1
+     - 0
+     - not routed
+     - not measured
+     - ``top_route.rst``
+   * - top, setup pass after limit repair
+     - ``atcam``
+     - detailed route
+     - -22.6 (global route)
+     - -68 (global route)
+     - -1.4 (global route)
+     - 0
+     - 2,407
+     - not measured
+     - ``top_route.rst``
+   * - top, edge-detailed partition abstracts
+     - ``atcam``
+     - final
+     - +5.1
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 135,580 with partitions
+     - ``top_route.rst``

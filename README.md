@@ -10,7 +10,7 @@ streams a whole bank into a spare one when software picks new hash
 positions. The block is built in ASAP7 for 1.41 GHz at SS, 0.63 V, 100 C,
 and is configured over a 250 MHz register ring.
 
-![Placed top level: the west region, banks 0 to 3 and the rule store](doc/images/atcam_place.png)
+![Routed top level: the west region, banks 0 to 3 and the rule store, with the top's M7 wires over them](doc/images/atcam_final.png)
 
 The design is specified in `doc/spec.rst` (the plan, floorplan and
 clocking) and `doc/interface.rst` (ports, registers, ring frames and the
