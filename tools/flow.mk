@@ -21,8 +21,14 @@ synth_command = env DESIGN=$(1) NETLIST=$(2) SDC_FILE=$(3) \
   $(SYNTH_TOOL) tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
   || { tail -30 $(dir $(2))synth.log; false; }
 
+# A partition's abstract keeps its real shapes within 1 um of the outline,
+# where the top's router reaches the pins, and closes every layer inside
+# that. -edge_detail is the layout tool's own option.
+ABSTRACT_LEF_ARGS := -bloat_factor 0 -edge_detail 1.0
+
 # One layout stage: $(1) level, $(2) stage script, $(3) log
 pnr_command = env DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) \
   SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(LAYOUT_LEFS_$(1))" MACRO_LIBS="$(LAYOUT_LIBS_$(1))" \
+  ABSTRACT_LEF_ARGS="$(ABSTRACT_LEF_ARGS)" \
   $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) $(2) > $(3) 2>&1 \
   || { tail -30 $(3); false; }
