@@ -106,7 +106,7 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 # are routed. They take the names of the routed views, which the top reads,
 # so a later make rebuilds those.
 abstract_inputs = $(BUILD)/$(1)/place.odb.sha256 flow/lib/run_abstract.tcl flow/lib/common.tcl $(SDC_$(1))
-abstract_stage = $(call stage,$(BUILD)/$(1)/$(1)_$(2).lib,$(call abstract_inputs,$(1)),$(2),CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_abstract.tcl,$(BUILD)/$(1)/abstract_$(2).log))
+abstract_stage = $(call stage,$(BUILD)/$(1)/$(1)_$(2).lib,$(call abstract_inputs,$(1)),$(2) $(ABSTRACT_LEF_ARGS),CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_abstract.tcl,$(BUILD)/$(1)/abstract_$(2).log))
 
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%

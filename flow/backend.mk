@@ -67,7 +67,7 @@ $(addprefix final-,$(LEVELS)): final-%: route-%
 # copied to the names that the top and sign-off read, which the placed
 # abstract also uses until the partition is routed.
 view_inputs = $(BUILD)/$(1)/final.def.sha256 flow/lib/run_views.tcl flow/lib/common.tcl $(SDC_$(1))
-view_stage = $(call stage,$(BUILD)/$(1)/views/$(1)_$(2).lib,$(call view_inputs,$(1)),$(2),env CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views_$(2).log))
+view_stage = $(call stage,$(BUILD)/$(1)/views/$(1)_$(2).lib,$(call view_inputs,$(1)),$(2) $(ABSTRACT_LEF_ARGS),env CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views_$(2).log))
 
 .PHONY: views $(addprefix views-,$(PARTITIONS))
 views: $(addprefix views-,$(PARTITIONS))

@@ -46,8 +46,8 @@ Causes and fixes
          bbox = (103.6800, 155.9160) - (103.7040, 156.0110) on Layer M5
 
   The abstract now keeps the real shapes within 1 um of the outline and
-  closes every layer inside that (``write_abstract_lef -bloat_factor 0
-  -edge_detail 1.0``).
+  closes every layer inside that (the abstract settings in
+  ``tools/flow.mk``).
 
 Runs
 ====

@@ -17,10 +17,10 @@ close $output
 load_stage place $view_sdc
 estimate_parasitics -placement
 
-# The abstract keeps the real shapes within 1 um of the outline and closes
-# every layer inside that, so that the top's router can reach the pins. A
+# The abstract's settings come from the tool settings. They keep the real
+# shapes near the outline, so that the top's router can reach the pins; a
 # fully closed abstract reached 0.12 um past the outline over the pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $build_dir/$design.lef
+  write_abstract_lef {*}$::env(ABSTRACT_LEF_ARGS) $build_dir/$design.lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib

@@ -40,9 +40,9 @@ read_spef $build_dir/final.spef
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-# The abstract keeps the real shapes within 1 um of the outline and closes
-# every layer inside that, so that the top's router can reach the pins. A
+# The abstract's settings come from the tool settings. They keep the real
+# shapes near the outline, so that the top's router can reach the pins; a
 # fully closed abstract reached 0.12 um past the outline over the pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $view_dir/$design.lef
+  write_abstract_lef {*}$::env(ABSTRACT_LEF_ARGS) $view_dir/$design.lef
 }
