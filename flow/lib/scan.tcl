@@ -233,19 +233,26 @@ proc connect_scan_out {port_name net} {
 }
 
 # The pin takes the chain's end through an AND with the scan enable, so that
-# it is constant in functional mode.
+# it is constant in functional mode, and a buffer, since every switching
+# port is driven by one.
 proc gate_scan_out {port_name net enable_port} {
   set block [ord::get_db_block]
   regexp {\[(\d+)\]} $port_name -> bit
-  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-  set gate [odb::dbInst_create $block $master scan_out_gate_$bit]
-  $gate setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-  $gate setPlacementStatus PLACED
+  set location [[[$net getFirstOutput] getInst] getLocation]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$bit]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$bit]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$block findBTerm $enable_port] getNet]
   set gated [odb::dbNet_create $block scan_out_gated_$bit]
   [$gate findITerm Y] connect $gated
-  return $gated
+  [$buffer findITerm A] connect $gated
+  set driven [odb::dbNet_create $block scan_out_driven_$bit]
+  [$buffer findITerm Y] connect $driven
+  return $driven
 }
 
 # chains: a list of {clock_port scan_in_port scan_out_port} triples, in the
