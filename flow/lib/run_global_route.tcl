@@ -20,10 +20,11 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 repair_design
 repair_scan_enable_tree $scan_enable_port
 detailed_placement
-# A level may ask for one more setup pass, for paths that the limit repair
-# slowed after hold repair.
+# A level may ask for one more pass, for paths that the limit repair slowed
+# after hold repair. Hold is repaired in it too, since the setup moves can
+# take hold margin back.
 if {[info exists setup_after_limits]} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   detailed_placement
 }
 check_placement -verbose
