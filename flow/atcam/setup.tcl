@@ -28,7 +28,10 @@ set supply_pin_layers M7
 set grid_macros {atcam_bank atcam_rstore}
 set m5_pitch 5.4
 set m6_pitch 5.4
-set m7_pitch 10.8
+# The four banks draw about 270 mA each through the M7 straps into their M6
+# pins. At a 10.8 um pitch the top's static drop read 2.8% at bank 1
+# against its 1.5% share, so the straps stand twice as dense.
+set m7_pitch 5.4
 
 # TAPS
 set tap_distance 25
