@@ -113,6 +113,7 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 	$(call abstract_stage,$*,slow)
 	$(call abstract_stage,$*,typical)
 	$(call abstract_stage,$*,fast)
+	$(PYTHON_EXE) scripts/abstract_pin_metal.py $(BUILD)/$*/$*.lef $(BUILD)/$*/$*.lef
 	@cp $(BUILD)/$*/$*_slow.lib.sha256 $(BUILD)/$*/$*.lef.sha256
 
 # The top is placed from its partitions' routed views, the same ones that

@@ -65,7 +65,9 @@ $(addprefix final-,$(LEVELS)): final-%: route-%
 # One session per corner, because with several corners loaded every view
 # takes the slow clock-to-output. The views are written under views/ and
 # copied to the names that the top and sign-off read, which the placed
-# abstract also uses until the partition is routed.
+# abstract also uses until the partition is routed. The abstract's metal at
+# each pin is moved into the pin, so that wires reaching the pin from the
+# top keep their end-of-line rules against it.
 view_inputs = $(BUILD)/$(1)/final.def.sha256 flow/lib/run_views.tcl flow/lib/common.tcl $(SDC_$(1))
 view_stage = $(call stage,$(BUILD)/$(1)/views/$(1)_$(2).lib,$(call view_inputs,$(1)),$(2) $(ABSTRACT_LEF_ARGS),env CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views_$(2).log))
 
@@ -75,6 +77,7 @@ $(addprefix views-,$(PARTITIONS)): views-%: final-%
 	$(call view_stage,$*,slow)
 	$(call view_stage,$*,typical)
 	$(call view_stage,$*,fast)
+	$(PYTHON_EXE) scripts/abstract_pin_metal.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*.lef
 	cp $(BUILD)/$*/final.v $(BUILD)/$*/views/$*.v
 	cp $(BUILD)/$*/final.spef $(BUILD)/$*/views/$*.spef
 	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_typical.lib \
