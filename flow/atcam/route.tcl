@@ -4,5 +4,6 @@ set clock_min_layer M4
 
 # REPAIR
 # The limit repair after hold repair put slew buffers into the merge's
-# compare and cost it 170 ps, so setup is repaired once more after it.
+# compare and cost it 170 ps, so setup and hold are repaired once more
+# after it.
 set setup_after_limits 1
