@@ -260,6 +260,7 @@ class Def:
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND2 = re.compile(r"^AND2x")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
 
@@ -316,6 +317,13 @@ class Connectivity:
                 if output is not None:
                     step = 1 if INVERTER.match(master_name) else 0
                     found += self.scan_sinks(output, inversions + step, depth + 1)
+            elif AND2.match(master_name) and pin in ("A", "B"):
+                # A scan output gate passes the chain when its other input
+                # follows scan_en, which is 1 in shift.
+                other = self.pin_net.get((instance, "B" if pin == "A" else "A"))
+                output = self.output_of(instance)
+                if output is not None and self.parity_from_port(other, "scan_en", {}) == 0:
+                    found += self.scan_sinks(output, inversions, depth + 1)
         return found
 
     def trace(self, port):

@@ -84,6 +84,8 @@ MUTATIONS = {
     "top-clk-east": lambda t: move_pin(t, "clk", x=800004),
     "top-result-east": lambda t: move_pin(t, "res_valid", x=900036),
     "top-ring-north": lambda t: move_pin(t, "ring_in_valid", x=5004, y=165958),
+    "top-scan-gate-off": lambda t: t.replace(" ( gate13 B )", "").replace(
+        "END NETS", "    - rst_n ( PIN rst_n ) ( gate13 B ) + USE SIGNAL ;\nEND NETS"),
 }
 
 

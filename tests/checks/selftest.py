@@ -35,6 +35,7 @@ TOP_CASES = [
     ("clock pin off mid-strip", "top-clk-east", "pins clk"),
     ("result pin in the east", "top-result-east", "pins res_*"),
     ("ring pin on the north edge", "top-ring-north", "pins ring_* scan_* rst_n r"),
+    ("scan output gate off scan_en", "top-scan-gate-off", "scan chains"),
 ]
 
 

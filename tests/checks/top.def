@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 1080 16200 N DO 300 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 16470 FS DO 300 BY 1 STEP 54 0 ;
 TRACKS X 12 DO 23000 STEP 48 LAYER M5 ;
 TRACKS Y 12 DO 3400 STEP 48 LAYER M4 ;
-COMPONENTS 8 ;
+COMPONENTS 10 ;
     - u_bank0 atcam_bank + FIXED ( 30000 16200 ) N ;
     - u_bank1 atcam_bank + FIXED ( 216000 16200 ) N ;
     - u_bank2 atcam_bank + FIXED ( 402000 16200 ) N ;
@@ -17,6 +17,8 @@ COMPONENTS 8 ;
     - chain13 SDFHx1_ASAP7_75t_R + PLACED ( 2160 16200 ) N ;
     - chain14 SDFHx1_ASAP7_75t_R + PLACED ( 4320 16200 ) N ;
     - chain15 SDFHx1_ASAP7_75t_R + PLACED ( 6480 16200 ) N ;
+    - gate0 AND2x2_ASAP7_75t_R + PLACED ( 8640 16200 ) N ;
+    - gate13 AND2x2_ASAP7_75t_R + PLACED ( 10800 16200 ) N ;
 END COMPONENTS
 PINS 16 ;
     - key_valid + NET key_valid + DIRECTION INPUT + USE SIGNAL
@@ -54,14 +56,16 @@ PINS 16 ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + PLACED ( 42 72012 ) N ;
 END PINS
-NETS 11 ;
+NETS 13 ;
     - clk ( PIN clk ) ( chain13 CLK ) ( chain14 CLK ) ( u_bank0 clk ) ( u_rstore clk ) + USE CLOCK ;
     - ring_clk ( PIN ring_clk ) ( chain15 CLK ) + USE CLOCK ;
-    - scan_en ( PIN scan_en ) ( chain13 SE ) ( chain14 SE ) ( chain15 SE ) ( u_bank0 scan_en ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( chain13 SE ) ( chain14 SE ) ( chain15 SE ) ( u_bank0 scan_en ) ( gate0 B ) ( gate13 B ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_bank0 scan_in[0] ) + USE SIGNAL ;
-    - bank0_scan_out ( u_bank0 scan_out[0] ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - bank0_scan_out ( u_bank0 scan_out[0] ) ( gate0 A ) + USE SIGNAL ;
+    - gate0_y ( gate0 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[13] ( PIN scan_in[13] ) ( chain13 SI ) + USE SIGNAL ;
-    - chain13_q ( chain13 QN ) ( PIN scan_out[13] ) + USE SIGNAL ;
+    - chain13_q ( chain13 QN ) ( gate13 A ) + USE SIGNAL ;
+    - gate13_y ( gate13 Y ) ( PIN scan_out[13] ) + USE SIGNAL ;
     - scan_in[14] ( PIN scan_in[14] ) ( chain14 SI ) + USE SIGNAL ;
     - chain14_q ( chain14 QN ) ( PIN scan_out[14] ) + USE SIGNAL ;
     - scan_in[15] ( PIN scan_in[15] ) ( chain15 SI ) + USE SIGNAL ;
