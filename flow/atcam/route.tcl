@@ -7,3 +7,11 @@ set clock_min_layer M4
 # compare and cost it 170 ps, so setup and hold are repaired once more
 # after it.
 set setup_after_limits 1
+
+# The scan outputs are constant in func, so the floorplan's port buffers
+# leave them out, and sign-off wants a buffer at every port that switches.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# The repairs took the SLVT share to 28.4%, over the 28% limit, with setup
+# met by 26 ps, so spare slack is given back for leakage.
+set recover_power_percent 50

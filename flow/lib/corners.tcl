@@ -153,3 +153,24 @@ proc report_stage_summary {stage} {
     > $build_dir/reports/${stage}_electrical.rpt
   report_cell_usage > $build_dir/reports/${stage}_cells.rpt
 }
+
+# PORT BUFFERS
+# Every output port gets a buffer of its own. The floorplan's port buffers
+# leave out ports that case analysis holds constant, such as scan outputs
+# gated by scan_en, and repair can take others out.
+proc buffer_bare_outputs {cell} {
+  set added 0
+  foreach port [get_ports -quiet -filter "direction == output"] {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      continue
+    }
+    incr added
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -buffer_name port_buffer_$added \
+      -net_name port_buffer_${added}_net
+  }
+  puts "port buffers added: $added"
+}

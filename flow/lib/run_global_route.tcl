@@ -27,6 +27,16 @@ if {[info exists setup_after_limits]} {
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   detailed_placement
 }
+# A level may give slack beyond its margin back for leakage, which moves
+# cells off SLVT.
+if {[info exists recover_power_percent]} {
+  repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+  detailed_placement
+}
+if {[info exists port_buffer_cell]} {
+  buffer_bare_outputs $port_buffer_cell
+  detailed_placement
+}
 check_placement -verbose
 
 # SECOND ROUTE
