@@ -29,9 +29,12 @@ set grid_macros {atcam_bank atcam_rstore}
 set m5_pitch 5.4
 set m6_pitch 5.4
 # The four banks draw about 270 mA each through the M7 straps into their M6
-# pins. At a 10.8 um pitch the top's static drop read 2.8% at bank 1
-# against its 1.5% share, so the straps stand twice as dense.
-set m7_pitch 5.4
+# pins. The top's static drop read 2.8% at bank 1 with a 10.8 um pitch and
+# 2.0% with 5.4 um, against its 1.5% share. A static analysis of the
+# floorplan grid with the banks' power gave 1.3% at 2.7 um, 1.0% at 3.6 um,
+# 1.1% at 3.96 um and 1.45% at 4.32 um. At 2.7 um the router left four opens
+# in the south band, and at 3.96 um setup missed by 46 ps.
+set m7_pitch 3.6
 
 # TAPS
 set tap_distance 25
