@@ -58,8 +58,8 @@ model = ["views/fakeram_256x128.v"]
 
 # PIN TIMING
 [[timing.offset]]
-name = ["u_key_dist.k0_valid", "u_key_dist.k0_data", "u_merge.res_valid", "u_merge.res_hit", "u_merge.res_id"]
-reason = "K0 and O hang on a short early branch of the clock tree, so that the result keeps its output budget against the pin"
+name = ["u_key_dist.k0_*"]
+reason = "K0 is clocked from the gated branch of the trunk's north tap about 55 ps after the mean arrival, which the key input path uses; K0 to K1 is timed with that clock and meets setup"
 
 # CROSSINGS
 [[crossing]]
