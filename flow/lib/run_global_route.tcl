@@ -28,9 +28,11 @@ if {[info exists setup_after_limits]} {
   detailed_placement
 }
 # A level may give slack beyond its margin back for leakage, which moves
-# cells off SLVT.
+# cells off SLVT. The smaller cells can break slew limits, which are mended
+# after it.
 if {[info exists recover_power_percent]} {
   repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+  repair_design
   detailed_placement
 }
 if {[info exists port_buffer_cell]} {
