@@ -540,7 +540,7 @@ path sets the clock. The rule store sits at the east end because the insert
 bus has no latency target.
 
 The sizes below are those of the first floorplan, taken from the synthesized
-netlists. They are fixed at RTL freeze.
+netlists. They were kept at RTL freeze (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,7 @@ netlists. They are fixed at RTL freeze.
    * - south band
      - full width x 16
      - column stages of the insert, response, configuration and status buses,
-       R1 between each bank and the merge, M and O under the result pins
+       R1, M and O together under the result pins
    * - bank 0 to 3
      - 164 x 140 each
      - one way per column of macros, value macros along the south edge and
@@ -597,8 +597,9 @@ Utilization counts cells, taps and macros over the core, as sign-off does.
   That is 6.4 to 1 and about 177,000 um\ :sup:`2`. With the partitions the
   top is at 77%.
 * Bands. The south band carries about 460 bus wires past every column (the
-  insert bus alone is 276), and up to 72 bank result wires more between R1
-  and the merge, against about 580 horizontal tracks on M4 and M6 in 16 um.
+  insert bus alone is 276), and up to 72 bank result wires more from the
+  banks to R1 under the result pins, against about 580 horizontal tracks on
+  M4 and M6 in 16 um.
   The north band carries the key, 129 wires in 10 um.
 * Pin channels. A mirrored pair of rule store macros faces 534 M4 pins across
   its channel. A 6 um channel has about 290 vertical tracks on M3 and M5, so
@@ -650,12 +651,14 @@ latency of at most 150 ps at SS from the pin to their clock pins.
   key input path pays for. With about 65 ps for the input buffer, wire and
   setup, the path holds while the mean arrival stays below about 490 ps.
 
-K0 and O sit outside sign-off's window around the mean arrival, so the top's
-sign-off configuration lists them as registers clocked apart for pin timing,
-with this reason.
+The branch is not built yet. On the routed top K0 hangs on the gated branch
+of the trunk's north tap and is clocked about 55 ps after the mean arrival,
+which the key input uses, and O sits within sign-off's window around the
+mean. The top's sign-off configuration lists K0 alone as registers clocked
+apart for pin timing, with that reason.
 
-The branch is not built yet. On the first trunk (``runs/top_clock_tree.rst``)
-the fastest branch reached O in 207 ps, because O lies about 400 um from the
+On the first trunk (``runs/top_clock_tree.rst``) the fastest branch reached O
+in 207 ps, because O lies about 400 um from the
 pin, an early K0 missed the key budget against the mean by 53 ps, and an
 early O failed hold at the result port, whose minimum delay is 0 against the
 mean. The case stays open. Moving the ``clk`` pin west, over the key and
@@ -665,8 +668,12 @@ Power grid
 ==========
 
 Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6.
-The top adds M7 straps over the whole strip and joins them to the partitions'
-M6 pins. The static drop of 3% per rail (partition hand-off sheet, section
+The top adds M7 straps at a 3.6 um pitch over the whole strip and joins them
+to the partitions' M6 pins. Each bank draws about 270 mA through them, and
+the top's own drop at bank 1 read 2.8% with the first 10.8 um pitch and 2.0%
+with 5.4 um (run record Top level sign-off).
+
+The static drop of 3% per rail (partition hand-off sheet, section
 Targets) is split into 1.5% in the top and 1.5% in each partition, because the
 drops of the two levels add. For the IR analysis ``ram_1r1w_128x64`` draws
 2.5 mW and ``fakeram_256x128`` draws 4.0 mW.
@@ -721,13 +728,58 @@ is padded or cut.
 
 Every setting is far below 65,000, so the bank ships at 40, the nearest
 setting, and nothing is padded. The planned size is corrected to about
-38,500 cells per bank, 4,140 for the rule store and 9,186 of the top's own,
+38,500 cells per bank, 4,140 for the rule store and 9,207 of the top's own,
 about 167,000 cells in all, with every level well below the sign-off capacity
 of about 110,000 cells. The sweep is recorded in the run record Bank sizing
 sweep.
 
-Status
-======
+RTL freeze
+==========
 
-The outline and the partition budgets are those of the first floorplan. RTL
-freeze has not been declared.
+The RTL is frozen at commit ``ac24225``, whose last changes (the gates on
+the scan outputs and the two-stage core reset) were called for by the top's
+routing and are recorded in the run record Top level first route. From the
+freeze on, every RTL change names its reason from a report, a review or a
+failing test, and CI runs coverage with the other function checks at every
+level.
+
+The outline is the one derived under Floorplan, and the frozen netlists
+give the same sizes. The areas at freeze are those of ``make place`` on the
+frozen RTL. Cell counts include the memories and, at the top, the five
+partition instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Synthesized area (um2)
+     - Placed area (um2)
+     - Placed utilization
+     - Outline (um)
+   * - bank
+     - 38,506
+     - 12,718, of which 6,578 logic
+     - 14,234
+     - 64%
+     - 164 x 140
+   * - rule store
+     - 4,140
+     - 24,038, of which 162 logic
+     - 24,856
+     - 63%
+     - 340 x 119
+   * - top
+     - 9,207
+     - 1,576 of its own
+     - 134,751 with the partitions
+     - 77%
+     - 1,066 x 166
+
+The bank's outline follows from its 62% target as derived above: 13,827 um2
+of cells, taps and macros at floorplan over a 22,300 um2 core, 164 x 140 um.
+The rule store's width is set by its row of 17 macros and its height by the
+macros and the logic below them, and it reads 62% at floorplan against the
+64% target, which would take a height of 116 um that the macros do not
+allow. The two-stage reset and the scan output gates added 5 registers and
+16 gates to the top and changed no partition.
