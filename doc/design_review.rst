@@ -154,9 +154,12 @@ clock tree and routing.
        150 ps at SS and listed for sign-off as registers clocked apart for
        pin timing. The first trunk reached O in 207 ps at best, an early K0
        missed the mean-referenced key budget by 53 ps, and an early O failed
-       hold at the result port, so the branch was not kept. Still open.
+       hold at the result port, so the branch was not kept. On the routed
+       top O sits at the mean and K0 about 55 ps after it, and sign-off lists
+       K0 alone as clocked apart. The case against the pin is still open.
      - top clock trunk runs (``runs/top_clock_tree.rst``), not met; sign-off
-       clocks at the top (pending)
+       clocks check at the top passes against the mean
+       (``runs/top_signoff.rst``)
 
 The reviews also checked these and found them sound: a full-region rehash in
 at most 531 cycles against 2,200, back-to-back inserts to one bucket, a search

@@ -142,3 +142,53 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 135,580 with partitions
      - ``top_route.rst``
+   * - rule store, sign-off 3
+     - ``atcam_rstore``
+     - sign-off (PASS)
+     - +46.5
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 1,022
+     - ``top_signoff.rst``
+   * - top, sign-off 1
+     - ``atcam``
+     - sign-off (stopped in DRC)
+     - not kept
+     -
+     - -1.0
+     - 0
+     - 0
+     - not kept
+     - ``top_signoff.rst``
+   * - top, sign-off 2
+     - ``atcam``
+     - sign-off
+     - +28.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,236
+     - ``top_signoff.rst``
+   * - top, sign-off 3
+     - ``atcam``
+     - sign-off
+     - +46.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,255
+     - ``top_signoff.rst``
+   * - top, sign-off 4
+     - ``atcam``
+     - sign-off (OPEN)
+     - +22.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,308
+     - ``top_signoff.rst``

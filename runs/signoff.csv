@@ -1,4 +1,20 @@
 name,figure,value
+atcam,bench_latency_cycles,13
+atcam,bench_rehash_cycles,565
+atcam,bench_search_rate_pct,100
+atcam,cell_area_um2,3307.76
+atcam,core_area_um2,174421
+atcam,die_area_um2,176958
+atcam,excepted_endpoints,384
+atcam,exceptions,25
+atcam,hold_slack_ns,0.01132
+atcam,max_delays_ns,0.709
+atcam,period_ns,0.709
+atcam,power_mw,914.566
+atcam,setup_slack_ns,0.022887
+atcam,synth_cells,9202
+atcam,timed_endpoints,19899
+atcam,wire_length_um,585296
 atcam_bank,bench_bank_latency_cycles,8
 atcam_bank,cell_area_um2,8843.95
 atcam_bank,core_area_um2,22285.1

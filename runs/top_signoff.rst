@@ -1,0 +1,164 @@
+====================
+Top level sign-off
+====================
+
+Three whole runs of ``signoff run signoff/atcam.toml`` were made on the
+routed top, each after the fixes that the one before called for. The
+partitions' layouts did not change in any of them (their ``final.gds`` and
+``final.def`` kept the same SHA-256), so their own sign-off runs still
+stand, except that the rule store's bench is the top's, and it was run
+again after the top's RTL changed (SIGNOFF PASS, 28 checks).
+
+Run 1
+=====
+
+The first run was stopped in its DRC step, after every other check had
+reported:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[15]
+   FAIL  slack        fail hold/func/FF: -0.001014 ns (at least 0), key_data[127] to u_key_dist.k0_data[127]$_DFF_P_/D
+   FAIL  routing      fail rules/Lef58EolKeepOut/M5: 2480 ... _04050_ and inst:u_bank0 at 70.752 16.096 um
+   FAIL  ir           fail drop/VDD: 2.8189 % (at most 1.5), 19.7 mV at u_bank1 (285.596, 86.262)
+
+* The stitch's new scan output gate drove ``scan_out[15]`` directly. The
+  stitch now adds a buffer after each gate.
+* The extra setup pass after the limit repair had taken the last hold
+  margin. It now repairs hold with setup.
+* Every routing fault lay at a partition's pin row, between a top wire
+  that ends on a pin and the partition's metal that runs on from the pin,
+  which the abstract wrote as an obstruction without a net. A script
+  (``scripts/abstract_pin_metal.py``) now writes every obstruction shape
+  that touches exactly one signal pin on its layer as part of that pin
+  (459 shapes in the bank, 417 in the rule store, none touching two pins).
+* Each bank draws about 270 mA through the top's M7 straps. The straps went
+  from a 10.8 um pitch to 5.4 um.
+
+Run 2
+=====
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+   FAIL  ir           fail drop/VDD: 1.993 % (at most 1.5), 14 mV at u_bank1 (285.596, 86.262)
+   ERROR clocks       error run: [[timing.offset]] u_key_dist.k0_valid matches no register
+   FAIL  drc          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (415.95, 45.84) in atcam; stock blocks have none
+   FAIL  levels       fail atcam_rstore: build/signoff/atcam_rstore/report.json says PASS, but changed since: rtl/atcam_column.sv, rtl/atcam.sv
+
+* The floorplan's port buffers leave out ports that case analysis holds
+  constant, and the scan outputs are constant in ``func``. The global route
+  stage now gives every output port that is not driven by a buffer or an
+  inverter a buffer of its own (three at the top).
+* A static analysis of the floorplan grid with the banks' power, made by
+  hand with the open power-grid analysis outside the flow (it gave 1.99% at
+  5.4 um, as sign-off did), was repeated for other pitches. The layout
+  column gives the final stage of ``make final-atcam`` at that pitch:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - M7 pitch (um)
+       - Drop at bank 1
+       - Layout
+     * - 10.8
+       - 2.82% (sign-off, run 1)
+       - setup +5.1 ps, hold +0.3 ps
+     * - 5.4
+       - 1.99% (sign-off, run 2)
+       - setup +13.8 ps, hold +10.8 ps
+     * - 4.32
+       - 1.45%
+       - not built
+     * - 3.96
+       - 1.09%
+       - setup -46.3 ps at the final stage
+     * - 3.6
+       - 1.02%
+       - setup +25.9 ps, SLVT 28.4%
+     * - 2.7
+       - 1.27%
+       - four router opens in the south band
+
+  The drop does not fall steadily with the pitch, because it follows where
+  the straps cross the banks' M6 pins. The top now uses 3.6 um, and gives
+  slack beyond its margin back for leakage after the last repair, which
+  brought the SLVT share from 28.4% to 27.6%.
+* K0 and O are not on an early branch (review case S6 is still open). O sits
+  within the window around the mean arrival, and K0, on the gated branch of
+  the trunk's north tap, is clocked about 55 ps after it. The offset entry
+  now names K0's registers alone (``u_key_dist.k0_*``); ``--only clocks``
+  passes with it and fails without it (56 ps at K0, against 35 ps).
+* The DRC marker is a V0 of a mirrored OR2x2 beside an INVx1 inside bank 2,
+  in the bank's own layout. The bank's sign-off samples other windows and
+  did not see it. It is listed in ``signoff/pending``; the bank's placement
+  must keep that pair apart, which changes the bank's layout and needs a
+  new bank sign-off.
+* The rule store's bench is the top's, so its run was made again.
+
+Run 3
+=====
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 2 pins over; worst remap17393/A 0.4045 ns (at most 0.32), remap17327/B 0.3499 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  drc          fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (20.60, 54.14) in atcam, (415.95, 45.84) in atcam
+   SIGNOFF FAIL atcam (not signed off): 27 passed; failed: electrical; open: drc
+
+The two slow pins are inputs of cells that the leakage pass rebuilt, after
+which no limit repair ran. The limit repair now follows that pass. The
+second DRC marker lies among the top's own cells in the west region; which
+cell pairs break this rule is not found yet, and the row in
+``signoff/pending`` names both markers. This run wrote the top's figures to
+``runs/signoff.csv`` for the first time.
+
+Run 4
+=====
+
+The fourth run is on the layout that CI builds from this commit (a clean
+build in a fresh checkout gave the same ``final.def``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 431 s
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed, 738 s
+   OPEN  drc          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (415.95, 45.84) in atcam; stock blocks have none [open: ...]
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF OPEN atcam (not signed off): 28 passed; open: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - Setup slack (ps)
+     - +46.8
+     - +22.9
+   * - Hold slack (ps)
+     - +10.5
+     - +11.3
+   * - Static drop at bank 1
+     - not kept
+     - 1.23% (8.6 mV)
+   * - Cell area of the top's own cells (um2)
+     - 3,254.6
+     - 3,307.8
+   * - Power, partitions included (mW)
+     - 914.5
+     - 914.6
+
+The top's 1.23% and the bank's own 1.15% make 2.4% against the 3% per rail.
+Sign-off's clock figures are 0.498 ns (``clock_latency_ns``), 0.128 ns
+(``clock_skew_ns``) and 0.104 ns (``port_skew_ns``). The figures are in
+``runs/signoff.csv`` (written with ``--record``).
+
+The run took about 31 minutes with ``-j 8`` and its DRC step ended last.
+Only the DRC marker in bank 2 is left. It needs a change of the bank's
+placement and a new bank sign-off, which were not made in this pass.
