@@ -162,3 +162,22 @@ Sign-off's clock figures are 0.498 ns (``clock_latency_ns``), 0.128 ns
 The run took about 31 minutes with ``-j 8`` and its DRC step ended last.
 Only the DRC marker in bank 2 is left. It needs a change of the bank's
 placement and a new bank sign-off, which were not made in this pass.
+
+Own checks on the same layout
+=============================
+
+.. code-block:: text
+
+   func   slow   setup  design                   9.9         0.0
+   func   fast   hold   design                   6.7         0.0
+   shift  fast   hold   design                   6.7         0.0
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   PASS  scan_in[13]: 1576 flops, the pattern returns after 1576 cycles (3521 bits compared)
+   PASS  atcam SLVT share 27.4% (at most 28%): 6748 SLVT, 3282 LVT, 14561 RVT of 24591 logic cells
+
+``make flat-timing clock-report``, the scan shift simulation of the top
+(all 16 chains return their pattern, the partitions' chains through the new
+gates), ``make check-vt``, ``make check-floorplan`` and
+``make equiv-atcam EQUIV_STAGE=final`` (EQUIVALENT) pass on the layout of
+run 4.
