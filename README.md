@@ -50,7 +50,7 @@ started.
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates. Flat timing (`make flat-timing`) reads every level's final
-netlist and extraction (`runs/top_route.rst`).
+netlist and extraction (`runs/top_signoff.rst`).
 
 ## Building
 
