@@ -10,12 +10,14 @@ read_guides $build_dir/route.guide
 
 # DETAILED ROUTE
 # A route that ends with violations is taken up once more from where it
-# stopped, which has cleared the last few shorts.
+# stopped, which has cleared the last few shorts. The router starts at M2:
+# its M1 segments over the cells' pin stubs broke the kit's rule that a V0
+# and its M1 are equally wide (V0.M1.AUX.3).
 file mkdir $build_dir/reports
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 if {[file size $drc_report] > 0} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 }
 
 # CELLS UNDER LEFT MARKERS
@@ -35,7 +37,7 @@ if {[file size $drc_report] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 }
 check_antennas -report_file $build_dir/reports/route_antenna.rpt
 
