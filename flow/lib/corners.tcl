@@ -90,6 +90,9 @@ proc load_corner_stage {stage} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use [barred_cells]
+  if {[info exists ::level_dont_use]} {
+    set_dont_use [get_lib_cells $::level_dont_use]
+  }
 }
 
 # Sign-off times a built tree against the mean arrival at the registers, so
