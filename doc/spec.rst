@@ -608,8 +608,10 @@ Utilization counts cells, taps and macros over the core, as sign-off does.
 The channels between partitions are 10 um, with 12 um as the most allowed.
 Their rows are narrower than the tap step allows, so they are removed and the
 channels hold no top logic. M7 is vertical in ASAP7, so every east-west top
-wire runs in the bands. The partitions route and carry supply on M1 to M6, and
-the top uses M1 to M7.
+wire runs in the bands. The partitions use M1 to M6 and the top M1 to M7 (the
+partition hand-off sheet's layers), with M1 for the cells' own pins and rails
+alone: the router starts at M2, since its M1 segments over pin stubs broke
+the kit's V0 rule (run record Bank sign-off).
 
 Pins
 ----

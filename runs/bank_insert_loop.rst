@@ -48,3 +48,7 @@ and are clocked at 285 ps, while the grant register is on a free branch at
 reconvergence credit. The reserve of 50 ps holds by 29 ps on the more
 pessimistic reading. The memory timing rests on a typical-only view, so the
 figures are estimates.
+
+Once the bank was routed from M2 up (the fourth bank sign-off run in
+``bank_signoff.rst``), the loop read +91.8 ps with sign-off's extraction and
++80.2 ps with the router's, so the reserve of 50 ps still holds.

@@ -70,6 +70,11 @@ Figures
      - +6.4
      - 0
      - none (SIGNOFF PASS)
+   * - 4, routed from M2 up
+     - +26.2
+     - +7.2
+     - 0
+     - none (SIGNOFF PASS)
 
 Third run
 =========
@@ -90,3 +95,34 @@ against the 1.5% share of this level, 191.6 mW (175 mW in the memories) and
 Both slacks come from sign-off's slow setup and fast hold reports. The
 drc check ran on 51 of the 255 windows that its seed drew, and the memory
 is a black box in drc and lvs, because it has no GDS.
+
+Fourth run
+==========
+
+The top's sign-off sampled a window of bank 2 that the bank's own runs had
+not, and found one marker of a rule that stock blocks do not break:
+
+.. code-block:: text
+
+   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+   the direction perpendicular to the M1 length' at (415.95, 45.84) in atcam
+
+In bank coordinates that is (37.94, 29.83) um, on the horizontal M1 stub of
+pin B of a mirrored OR2x2. The bank's routed DEF had a vertical M1 segment
+of the router over that stub (``NEW M1 ( 37953 29817 ) ( * 29835 )``), so
+the M1 around the cell's V0 ran the other way. The router drew such M1
+segments throughout the bank. It now starts at M2, as the stock flow does,
+and reaches the pins through V1 alone. The routed DEF then holds no
+M1 segment of the router, routing took 15 s as before with no marker, and
+the fourth whole run passes:
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+Setup is +26.2 ps, hold +7.2 ps and the static drop 1.15%, and the figures
+are recorded in ``signoff.csv``. ``make loop-atcam_bank`` on this layout
+gives the insert loop +91.8 ps at SS with sign-off's extraction
+(``LOOP_SPEF=build/signoff/atcam_bank/parasitics/SS.spef``) and +80.2 ps
+with the router's, against +95.2 ps and +79.2 ps before.

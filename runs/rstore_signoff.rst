@@ -70,3 +70,19 @@ Second run
 Hold at sign-off is 5.5 ps below the router's figure, so the margin of 12 ps
 at the tree and global route stages leaves little. The memories have no GDS
 and are black boxes in drc and lvs.
+
+Later runs
+==========
+
+The rule store's bench is the top's, so a whole run was made again after
+the top's RTL changed (SIGNOFF PASS, 28 checks, same layout). Once every
+level was routed from M2 up (``bank_signoff.rst``, fourth run), the rule
+store was routed again with no router marker and passed once more:
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_rstore: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+Setup is +42.8 ps, hold +4.8 ps and the static drop 0.38%, recorded in
+``signoff.csv``.

@@ -192,3 +192,33 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,308
      - ``top_signoff.rst``
+   * - bank, sign-off 4, routed from M2
+     - ``atcam_bank``
+     - sign-off (PASS)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,844
+     - ``bank_signoff.rst``
+   * - rule store, sign-off 4, routed from M2
+     - ``atcam_rstore``
+     - sign-off (PASS)
+     - +42.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,022
+     - ``top_signoff.rst``
+   * - top, sign-off 5, routed from M2
+     - ``atcam``
+     - sign-off
+     - +42.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,276
+     - ``top_signoff.rst``

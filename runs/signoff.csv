@@ -2,32 +2,32 @@ name,figure,value
 atcam,bench_latency_cycles,13
 atcam,bench_rehash_cycles,565
 atcam,bench_search_rate_pct,100
-atcam,cell_area_um2,3307.76
+atcam,cell_area_um2,3275.85
 atcam,core_area_um2,174421
 atcam,die_area_um2,176958
 atcam,excepted_endpoints,384
 atcam,exceptions,25
-atcam,hold_slack_ns,0.01132
+atcam,hold_slack_ns,0.011259
 atcam,max_delays_ns,0.709
 atcam,period_ns,0.709
-atcam,power_mw,914.566
-atcam,setup_slack_ns,0.022887
+atcam,power_mw,914.982
+atcam,setup_slack_ns,0.042093
 atcam,synth_cells,9202
 atcam,timed_endpoints,19899
-atcam,wire_length_um,585296
+atcam,wire_length_um,593106
 atcam_bank,bench_bank_latency_cycles,8
 atcam_bank,cell_area_um2,8843.95
 atcam_bank,core_area_um2,22285.1
 atcam_bank,die_area_um2,22960
 atcam_bank,excepted_endpoints,0
 atcam_bank,exceptions,3
-atcam_bank,hold_slack_ns,0.006403
+atcam_bank,hold_slack_ns,0.007185
 atcam_bank,period_ns,0.709
-atcam_bank,power_mw,191.563
-atcam_bank,setup_slack_ns,0.025906
+atcam_bank,power_mw,191.719
+atcam_bank,setup_slack_ns,0.026224
 atcam_bank,synth_cells,38489
 atcam_bank,timed_endpoints,61009
-atcam_bank,wire_length_um,467654
+atcam_bank,wire_length_um,467882
 atcam_rstore,bench_latency_cycles,13
 atcam_rstore,bench_rehash_cycles,565
 atcam_rstore,bench_search_rate_pct,100
@@ -36,10 +36,10 @@ atcam_rstore,core_area_um2,39529.8
 atcam_rstore,die_area_um2,40460
 atcam_rstore,excepted_endpoints,0
 atcam_rstore,exceptions,3
-atcam_rstore,hold_slack_ns,0.001165
+atcam_rstore,hold_slack_ns,0.004831
 atcam_rstore,period_ns,0.709
-atcam_rstore,power_mw,136.199
-atcam_rstore,setup_slack_ns,0.046532
+atcam_rstore,power_mw,136.2
+atcam_rstore,setup_slack_ns,0.04282
 atcam_rstore,synth_cells,4123
 atcam_rstore,timed_endpoints,9807
-atcam_rstore,wire_length_um,424724
+atcam_rstore,wire_length_um,426351

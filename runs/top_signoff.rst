@@ -2,12 +2,13 @@
 Top level sign-off
 ====================
 
-Three whole runs of ``signoff run signoff/atcam.toml`` were made on the
-routed top, each after the fixes that the one before called for. The
-partitions' layouts did not change in any of them (their ``final.gds`` and
+Five whole runs of ``signoff run signoff/atcam.toml`` were made on the
+routed top, each after the fixes that the one before called for. In runs 1
+to 4 the partitions' layouts did not change (their ``final.gds`` and
 ``final.def`` kept the same SHA-256), so their own sign-off runs still
-stand, except that the rule store's bench is the top's, and it was run
-again after the top's RTL changed (SIGNOFF PASS, 28 checks).
+stood, except that the rule store's bench is the top's, and it was run
+again after the top's RTL changed (SIGNOFF PASS, 28 checks). Before run 5
+both partitions were routed again and passed new whole runs.
 
 Run 1
 =====
@@ -160,8 +161,36 @@ Sign-off's clock figures are 0.498 ns (``clock_latency_ns``), 0.128 ns
 ``runs/signoff.csv`` (written with ``--record``).
 
 The run took about 31 minutes with ``-j 8`` and its DRC step ended last.
-Only the DRC marker in bank 2 is left. It needs a change of the bank's
-placement and a new bank sign-off, which were not made in this pass.
+Only the DRC marker in bank 2 was left.
+
+Run 5
+=====
+
+The marker in bank 2 came from the router's M1 segments over the cells'
+pin stubs (``bank_signoff.rst``, fourth run). Every level is now routed
+from M2 up, both partitions passed whole sign-off runs again, and the
+top was rebuilt on their new views. Its SLVT share then reached 29.8%, of
+which 1,025 cells were SLVT hold buffers, so the top bars those, and it
+keeps a setup margin of 20 ps, without which two band hops ended 19 ps
+short after routing. The fifth run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  drc          fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (235.84, 16.05) in atcam; stock blocks have none
+   PASS  levels       2 of 2 items passed
+   SIGNOFF FAIL atcam (not signed off): 28 passed; failed: drc
+
+Setup is +42.1 ps, hold +11.3 ps, the static drop 1.23%, and the top's own
+cells take 3,275.8 um2; the figures are in ``runs/signoff.csv``. The V0
+markers are gone. The new marker lies on a result pin of bank 1: the top's
+routed DEF has a V5 at (235836, 16016), 16 nm into the pin, and the bank's
+has its own V5 on the same pin 64 nm away (``VIA56`` at (31836, 80) in bank
+coordinates). The partition's abstract carries no cut shapes, so the top's
+router could not see it. The row in ``signoff/pending`` names it; the
+abstract needs the partitions' cuts near the edge, which was not done in
+this pass, so the design is not signed off.
 
 Own checks on the same layout
 =============================
@@ -179,5 +208,6 @@ Own checks on the same layout
 ``make flat-timing clock-report``, the scan shift simulation of the top
 (all 16 chains return their pattern, the partitions' chains through the new
 gates), ``make check-vt``, ``make check-floorplan`` and
-``make equiv-atcam EQUIV_STAGE=final`` (EQUIVALENT) pass on the layout of
-run 4.
+``make equiv-atcam EQUIV_STAGE=final`` (EQUIVALENT) passed on the layout of
+run 4, and again on that of run 5, where flat timing reads +7.8 ps of setup
+at SS and +8.2 ps of hold at FF and the top's SLVT share is 23.8%.

@@ -19,15 +19,14 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-The design is **not signed off**. Every level is routed and has GDS. The
-bank and the rule store each have a whole sign-off run that ends in SIGNOFF
-PASS. The top's last whole sign-off run ends in SIGNOFF OPEN: every check
-passes but DRC, whose sampled windows hold one marker of a rule that stock
-blocks do not break (V0.M1.AUX.3), inside bank 2's own layout, where the
-bank's own run did not sample. An earlier top run also sampled one among
-the top's cells. That item stands in `signoff/pending` and needs a change
-of the bank's placement and a new bank sign-off. Flat timing across the
-hierarchy and the scan shift simulation of all 16 chains pass. The RTL is
+The design is **not signed off**. Every level is routed (from M2 up) and
+has GDS. The bank and the rule store each have a whole sign-off run on
+their current layouts that ends in SIGNOFF PASS. The top's last whole run
+passes every check but DRC, whose sampled windows hold one V5 spacing
+marker on a bank's result pin: the top's router put a via next to the
+bank's own, which the partition's abstract does not show. That item stands
+in `signoff/pending`. Flat timing across the hierarchy, the scan shift
+simulation of all 16 chains and equivalence of every level pass. The RTL is
 frozen (`doc/spec.rst`, section RTL freeze). The ECO revision is not
 started.
 
@@ -35,18 +34,18 @@ started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +25.9 ps (bank), +46.5 ps (rule store), +22.9 ps (top); flat +9.9 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_signoff.rst` |
-| Hold at FF | met | sign-off hold slack +6.4 ps (bank), +1.2 ps (rule store), +11.3 ps (top); flat +6.7 ps | same runs |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +42.8 ps (rule store), +42.1 ps (top); flat +7.8 ps | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_signoff.rst` |
+| Hold at FF | met | sign-off hold slack +7.2 ps (bank), +4.8 ps (rule store), +11.3 ps (top); flat +8.2 ps | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | bench run `workload` |
 | Searches per key, migration included | 100% | 100% | bench run `workload` |
 | Full-bank rehash | 2,200 cycles or less | 565 cycles (upper bound) | bench run `workload` |
-| Insert loop setup slack, routed bank | 50 ps or more | +95.2 ps (sign-off's extraction), +79.2 ps (the router's) | `runs/bank_insert_loop.rst` |
-| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 27.4% (top) | `make check-vt` on the final layouts |
+| Insert loop setup slack, routed bank | 50 ps or more | +91.8 ps (sign-off's extraction), +80.2 ps (the router's) | `runs/bank_insert_loop.rst`, `runs/bank_signoff.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 23.8% (top) | `make check-vt` on the final layouts |
 | Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.38% (rule store), 1.23% (top) | the three sign-off runs |
 | Starting utilization | bank 62%, rule store 64% | 62%, 62.3% | `runs/floorplan.rst` |
 | Channels between partitions | 12 um or less | 10 um | `runs/floorplan.rst` |
 | Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | `runs/floorplan.rst` |
-| Cells | about 293,000 placed | about 247,000 placed: 53,813 per bank, 7,245 in the rule store, 24,591 of the top's own (the plan's estimate was high; nothing is padded) | `runs/sizing.rst`, `runs/runs.rst` |
+| Cells | about 293,000 placed | about 247,000 placed: 53,813 per bank, 7,245 in the rule store, 24,711 of the top's own (the plan's estimate was high; nothing is padded) | `runs/sizing.rst`, `runs/runs.rst` |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates. Flat timing (`make flat-timing`) reads every level's final
