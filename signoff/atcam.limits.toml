@@ -63,3 +63,7 @@ min = 100
 [[goal]]
 figure = "bench_rehash_cycles"      # FIGURE rehash_cycles, longest full-bank rehash in the workload
 max = 2200
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 1,066 x 166 um strip around the partitions
+max = 177000

@@ -23,3 +23,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 340 x 116 um from the 64% starting utilization
+max = 39500
