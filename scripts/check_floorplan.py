@@ -199,7 +199,7 @@ def main():
         report.add("starting utilization", abs(share - target) <= tolerance + EPSILON,
                    f"{100 * share:.1f}% = (cells {area['cells']:.0f} + taps {area['taps']:.0f} + macros "
                    f"{area['macros']:.0f}) / core {core_area:.0f} um2 (rows {rows_area:.0f}); "
-                   f"target {100 * target:.0f} +/- {100 * tolerance:.0f}%")
+                   f"target {100 * target:.0f} +/- {100 * tolerance:.1f}%")
 
     # MACROS
     macros = {n: c for n, c in design.components.items()

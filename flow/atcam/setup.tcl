@@ -8,7 +8,7 @@ set north_band 10.0
 set bank_width 164.0
 set bank_height 140.0
 set rstore_width 340.0
-set rstore_height 119.0
+set rstore_height 116.0
 # The rule store ends on the east edge, so the rows run to both side edges
 # and the width is rounded up to whole sites.
 set site_width 0.054

@@ -1,8 +1,8 @@
 # OUTLINE
-# The macro row sets the width, and the strip leaves 119 um of height
+# The macro row sets the width, and the 64% target the height
 # (runs/floorplan.rst).
 set die_width 340.0
-set die_height 119.0
+set die_height 116.0
 set core_margin_x 0.54
 set core_margin_y 1.08
 
