@@ -458,6 +458,12 @@ order, 5 cycles after the insert at its pins. The slot rule is:
 * with no stash slot free the response is bank-full and the rule is not
   written
 
+In the ECO revision, a rule that fits but whose bucket is full takes a stash
+slot only while the stash count is below ``STASH_ENTRIES - 4`` (36). At 36 or
+more it gets bank-full, the rule is not written and the sticky overflow bit
+is set. A rule that does not fit still takes any free slot, the last four
+included. Everything else on the buses is the same in both revisions.
+
 The occupancy is updated in the cycle of the decision, so back-to-back inserts
 to one bucket get consecutive free slots. The response is sent only after the
 rule's search-valid bit is set.
@@ -660,6 +666,40 @@ Requests that meet
    * - A ring reset in mid-transfer
      - FIFO entries, words on the ring and the read data are lost. The core
        keeps its registers, rules and any command in progress.
+
+ECO revision
+============
+
+The ECO revision returns one outcome that the base revision never does: an
+insert of a rule that fits the owner bank can finish with code 2 (bank full)
+while the bank's stash still has free slots. Software sees code 2 in RESULT,
+the bank's overflow bit and trigger set in STATUS, and a count of 36 to 39 for
+that bank in STASH_COUNT. The rule is not in the mirror, as for every
+bank-full. During a migration the same response aborts the rehash (code 6).
+VERSION and every other register are the same in both revisions.
+
+.. list-table:: Requests that meet, ECO revision
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Two inserts to one full bucket, back to back, at a stash count of 35
+     - The first takes stash slot 35, and the second, which sees the count of
+       36 in its own allocator cycle, gets bank-full.
+   * - A rule that does not fit at a stash count of 36 to 39
+     - It takes the slot given by the count, with no response change.
+   * - A rule that does not fit at a stash count of 40
+     - Bank-full, as in the base revision.
+   * - A rehash into the spare that meets the reserve
+     - The first bucket overflow at a count of 36 or more gets bank-full, the
+       rehash stops sending, waits for the rules in flight (which are placed
+       by the same rule, so a no-fit rule behind it can still take a reserved
+       slot) and finishes with code 6. The top clears the spare, the map is
+       unchanged, and the sticky overflow bit of the spare is cleared with it.
+   * - A retry after such an abort
+     - The spare starts empty. After new positions are written, a migration
+       of the same region runs as any other.
 
 Partition port budgets
 ======================

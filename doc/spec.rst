@@ -567,12 +567,12 @@ netlists. They were kept at RTL freeze (section RTL freeze).
        channel, the ID macro and the compare, stash and allocator logic in the
        86 um middle
    * - rule store
-     - 340 x 119
+     - 340 x 116
      - 17 macros in one row of mirrored pairs with 6 um pin channels, the ID
        macro with a channel of its own, logic below them next to the south
        band
    * - top, above the rule store
-     - 340 x 21
+     - 340 x 24
      - top logic as timed placement puts it
 
 Derivation
@@ -587,11 +587,12 @@ Utilization counts cells, taps and macros over the core, as sign-off does.
   22,300 um\ :sup:`2`, which is 161.8 um wide inside the 137.7 um core height,
   so the bank is 164 x 140 um. It reads 62% at floorplan and 64% placed.
 * Rule store. The single macro row sets the width: 17 x 16.72 um of macros and
-  nine 6 um pin channels make 338.2 um, rounded to 340 um, and the 84 um macro
-  row leaves 35 um of the 119 um height for logic. The 24,631 um\ :sup:`2` of
-  cells, taps and macros fill 62.3% of the core. The 64% target would take a
-  height of 116 um, but the macros set the utilization either way, so the
-  height stays at 119 um.
+  nine 6 um pin channels make 338.2 um, rounded to 340 um. The 24,631 um\ :sup:`2`
+  of cells, taps and macros at 64% need a core of 38,490 um\ :sup:`2`, which
+  is 113.6 um high inside the 338.9 um core width. With the 1.08 um core
+  margins and the row grid this gives 116 um, and the 84 um macro row leaves
+  about 28 um of rows below it for logic. The rule store reads 63.8% at
+  floorplan. The 3 um that it gives up go to the top region above it.
 * Strip. The height is 10 + 140 + 16 = 166 um. The width is
   20 + 4 x 164 + 340 um of regions and five 10 um channels, 1,066 um in all.
   That is 6.4 to 1 and about 177,000 um\ :sup:`2`. With the partitions the
@@ -705,6 +706,55 @@ every level. The floorplan, macros, pins and clock tree stay frozen, at most
 400 cells are added or resized and 3% of the instances moved in the bank, and
 new flops join existing clock leaves and scan chains.
 
+ECO revision
+------------
+
+Both revisions are delivered. The base revision ships first, because the
+control software must accept the new outcome of an insert before the ECO
+revision is used. The ECO changes only the bank's allocator decision, and
+the top and the rule store are the same in both revisions.
+
+With ``STASH_ENTRIES`` = 40, slots are still taken in order, and the next free
+slot is still the stash count. The ECO keeps the count's last four values for
+rules that do not fit the bank's positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Insert
+     - Stash count 0 to 35
+     - Stash count 36 to 39
+     - Stash count 40
+   * - fits, free way in its bucket
+     - way
+     - way
+     - way
+   * - fits, bucket full
+     - stash slot
+     - bank-full (ECO), stash slot (base)
+     - bank-full
+   * - does not fit
+     - stash slot
+     - stash slot
+     - bank-full
+
+A bucket overflow therefore goes to the stash only while more than four
+slots are free. Every bank-full response sets the sticky overflow bit, which
+raises the reselection trigger of that bank, as in the base revision. The
+decision is made in the same allocator cycle as before, from the stash count
+of that cycle, so back-to-back inserts across the boundary see each other's
+count: of two overflowing inserts to one full bucket at a count of 35, the
+first takes slot 35 and the second is refused.
+
+The change sits inside the single-cycle insert loop. The loop must still
+close at 1.41 GHz on the routed ECO bank, and its slack is reported against
+the base figure. The ECO is an RTL patch applied to a copy of the frozen
+sources and a scripted change of the routed bank database. Floorplan, macros,
+pins and clock tree stay frozen. At most 400 cells are added or resized and
+3% of the instances moved per bank master, and new flops join existing clock
+leaves and scan chains.
+
 Sizing
 ======
 
@@ -770,7 +820,7 @@ partition instances.
      - 24,038, of which 162 logic
      - 24,856
      - 63%
-     - 340 x 119
+     - 340 x 119, 340 x 116 from the re-derivation below
    * - top
      - 9,207
      - 1,576 of its own
@@ -780,8 +830,8 @@ partition instances.
 
 The bank's outline follows from its 62% target as derived above: 13,827 um2
 of cells, taps and macros at floorplan over a 22,300 um2 core, 164 x 140 um.
-The rule store's width is set by its row of 17 macros and its height by the
-macros and the logic below them, and it reads 62% at floorplan against the
-64% target, which would take a height of 116 um that the macros do not
-allow. The two-stage reset and the scan output gates added 5 registers and
+The rule store's width is set by its row of 17 macros. Its height was first
+kept at the 119 um that the strip leaves, at 62.3%, and was then derived from
+the 64% target like the bank's, which gives 340 x 116 um and 63.8% at
+floorplan on the same frozen netlist. The top region above it grows to 24 um. The two-stage reset and the scan output gates added 5 registers and
 16 gates to the top and changed no partition.
