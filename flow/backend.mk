@@ -67,7 +67,9 @@ $(addprefix final-,$(LEVELS)): final-%: route-%
 # copied to the names that the top and sign-off read, which the placed
 # abstract also uses until the partition is routed. The abstract's metal at
 # each pin is moved into the pin, so that wires reaching the pin from the
-# top keep their end-of-line rules against it.
+# top keep their end-of-line rules against it. The partition's own via cuts
+# within 1 um of the outline are added as obstructions, since the abstract
+# carries no cut shapes and the top's vias must keep their spacing to them.
 view_inputs = $(BUILD)/$(1)/final.def.sha256 flow/lib/run_views.tcl flow/lib/common.tcl $(SDC_$(1))
 view_stage = $(call stage,$(BUILD)/$(1)/views/$(1)_$(2).lib,$(call view_inputs,$(1)),$(2) $(ABSTRACT_LEF_ARGS),env CORNER=$(2) $(call pnr_command,$(1),flow/lib/run_views.tcl,$(BUILD)/$(1)/views_$(2).log))
 
@@ -78,6 +80,10 @@ $(addprefix views-,$(PARTITIONS)): views-%: final-%
 	$(call view_stage,$*,typical)
 	$(call view_stage,$*,fast)
 	$(PYTHON_EXE) scripts/abstract_pin_metal.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*.lef
+	$(PYTHON_EXE) scripts/abstract_edge_cuts.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/final.def \
+	  --platform $(PLATFORM_DIR) --band 1.0 --out $(BUILD)/$*/views/$*.lef > $(BUILD)/$*/views/edge_cuts.log 2>&1 \
+	  || { tail -3 $(BUILD)/$*/views/edge_cuts.log; exit 1; }
+	tail -1 $(BUILD)/$*/views/edge_cuts.log
 	cp $(BUILD)/$*/final.v $(BUILD)/$*/views/$*.v
 	cp $(BUILD)/$*/final.spef $(BUILD)/$*/views/$*.spef
 	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_typical.lib \
