@@ -15,3 +15,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # The repairs took the SLVT share to 28.4%, over the 28% limit, with setup
 # met by 26 ps, so spare slack is given back for leakage.
 set recover_power_percent 50
+
+# With the rule store at 116 um, the second route read -119 ps on the reset
+# into K0 and the insert bus between columns after the repairs had met
+# timing on the first route's wires, and detailed routing ended at -34 ps.
+set repair_after_route 1

@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set top $::env(FLAT_TOP)
 set corner $::env(FLAT_CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
 proc kit_libraries {tag} {
   global platform

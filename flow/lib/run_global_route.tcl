@@ -45,6 +45,16 @@ check_placement -verbose
 global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_summary grt
+# A level may ask for a repair on the second route's wires, which the
+# repairs above never saw, with the touched nets routed again.
+if {[info exists repair_after_route]} {
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_summary grt_repaired
+}
 check_antennas -report_file $build_dir/reports/grt_antenna.rpt
 if {[info exists loop_from]} {
   report_checks -path_delay max -from [get_cells $loop_from] -to [get_cells $loop_to] \
