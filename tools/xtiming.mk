@@ -52,6 +52,10 @@ xtiming_command = env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=atcam FLAT_STEP=$(2)
   $(XTIMING_TOOL) -exit -no_splash -threads $(XTIMING_THREADS) $(1) > $(6) 2>&1 || { tail -20 $(6); false; }
 
 XTIMING_SESSIONS := $(foreach m,$(XTIMING_MODES),$(foreach c,$(XTIMING_CORNERS),$(m)_$(c)))
+# The clock report also reads the typical corner, for the hand-off's
+# insertion delay at SS, TT and FF.
+CLOCK_CORNERS := slow typical fast
+CLOCK_SESSIONS := $(foreach m,$(XTIMING_MODES),$(foreach c,$(CLOCK_CORNERS),$(m)_$(c)))
 xtiming_mode = $(word 1,$(subst _, ,$(1)))
 xtiming_corner = $(word 2,$(subst _, ,$(1)))
 xtiming_check_args = --pending signoff/pending --top-estimate "$(FLAT_TOP_ESTIMATE)" \
@@ -59,7 +63,7 @@ xtiming_check_args = --pending signoff/pending --top-estimate "$(FLAT_TOP_ESTIMA
   --modes $(XTIMING_MODES) --corners $(XTIMING_CORNERS) --dir $(XTIMING_DIR)
 
 .PHONY: flat-top-estimate flat-timing clock-report
-.PHONY: $(addprefix flat-timing-,$(XTIMING_SESSIONS)) $(addprefix clock-report-,$(XTIMING_SESSIONS))
+.PHONY: $(addprefix flat-timing-,$(XTIMING_SESSIONS)) $(addprefix clock-report-,$(CLOCK_SESSIONS))
 
 flat-top-estimate:
 	@mkdir -p $(XTIMING_DIR)
@@ -72,9 +76,10 @@ $(addprefix flat-timing-,$(XTIMING_SESSIONS)): flat-timing-%: flat-top-estimate
 flat-timing: $(addprefix flat-timing-,$(XTIMING_SESSIONS))
 	$(or $(PYTHON_EXE),python3) scripts/flat_check.py $(xtiming_check_args) | tee $(XTIMING_DIR)/timing_summary.txt
 
-$(addprefix clock-report-,$(XTIMING_SESSIONS)): clock-report-%: flat-top-estimate
+$(addprefix clock-report-,$(CLOCK_SESSIONS)): clock-report-%: flat-top-estimate
 	@rm -f $(XTIMING_DIR)/clock_$*.rpt
 	$(call xtiming_command,flow/hierarchy/clock_report.tcl,time,$(call xtiming_mode,$*),$(call xtiming_corner,$*),$(XTIMING_DIR)/clock_$*.rpt,$(XTIMING_DIR)/clock_$*.log)
 
-clock-report: $(addprefix clock-report-,$(XTIMING_SESSIONS))
-	$(or $(PYTHON_EXE),python3) scripts/clock_check.py $(xtiming_check_args) | tee $(XTIMING_DIR)/clock_summary.txt
+clock-report: $(addprefix clock-report-,$(CLOCK_SESSIONS))
+	$(or $(PYTHON_EXE),python3) scripts/clock_check.py $(xtiming_check_args) --corners $(CLOCK_CORNERS) \
+	  | tee $(XTIMING_DIR)/clock_summary.txt
