@@ -13,6 +13,12 @@ SIM_BANK_RUNS := alloc search random:1
 POPPY_OPTIONS := --timescale 1ns/1ps --cache $(SIM_BUILD)/poppy --threads 4 --build-threads 4
 VERILATOR_OPTIONS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
+# A run from a copy of the sources that holds its own rtl/, tb/, views/ and
+# tests/, such as the ECO revision's. It starts in that folder, so its cache
+# is given as an absolute path: $(1) folder, $(2) file list, $(3) top, $(4) cache
+sim_copy_command = cd $(abspath $(1)) && poppy sim -f $(2) $(SIM_CELLS) --top $(3) \
+  $(filter-out --cache $(SIM_BUILD)/poppy,$(POPPY_OPTIONS)) --cache $(abspath $(4))
+
 # Every run must end with BENCH PASS; the loop goes on after a failure
 # so that one report lists every run.
 # $(1) log folder, $(2) runs, $(3) command without plusargs
