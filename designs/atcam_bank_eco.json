@@ -1,0 +1,42 @@
+{
+  "top": "atcam_bank",
+  "files": [
+    "build/eco/src/rtl/atcam_clock_gate.sv",
+    "build/eco/src/rtl/atcam_ram_1r1w_128x64.sv",
+    "build/eco/src/rtl/atcam_bank_gather.sv",
+    "build/eco/src/rtl/atcam_bank_match.sv",
+    "build/eco/src/rtl/atcam_bank_min_select.sv",
+    "build/eco/src/rtl/atcam_bank_positions.sv",
+    "build/eco/src/rtl/atcam_bank_key.sv",
+    "build/eco/src/rtl/atcam_bank_insert.sv",
+    "build/eco/src/rtl/atcam_bank_allocator.sv",
+    "build/eco/src/rtl/atcam_bank_valid_bits.sv",
+    "build/eco/src/rtl/atcam_bank_ways.sv",
+    "build/eco/src/rtl/atcam_bank_stash_entry.sv",
+    "build/eco/src/rtl/atcam_bank_stash.sv",
+    "build/eco/src/rtl/atcam_bank_select.sv",
+    "build/eco/src/rtl/atcam_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "atcam_bank_tb",
+    "files": ["tb/atcam_tb_pkg.sv", "tb/atcam_bank_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/atcam_model.py",
+  "macros": ["ram_1r1w_128x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/atcam_bank/setup.tcl",
+    "sdc": ["constraints/atcam_bank_func.sdc"]
+  },
+  "goal": {"figure": "period_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

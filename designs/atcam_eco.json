@@ -1,0 +1,70 @@
+{
+  "top": "atcam",
+  "files": [
+    "build/eco/src/rtl/atcam_clock_gate.sv",
+    "build/eco/src/rtl/atcam_sync.sv",
+    "build/eco/src/rtl/atcam_reset_sync.sv",
+    "build/eco/src/rtl/atcam_async_fifo.sv",
+    "build/eco/src/rtl/atcam_ring_slave.sv",
+    "build/eco/src/rtl/atcam_regfile.sv",
+    "build/eco/src/rtl/atcam_key_dist.sv",
+    "build/eco/src/rtl/atcam_column.sv",
+    "build/eco/src/rtl/atcam_merge.sv",
+    "build/eco/src/rtl/atcam_ram_1r1w_128x64.sv",
+    "build/eco/src/rtl/atcam_bank_gather.sv",
+    "build/eco/src/rtl/atcam_bank_match.sv",
+    "build/eco/src/rtl/atcam_bank_min_select.sv",
+    "build/eco/src/rtl/atcam_bank_positions.sv",
+    "build/eco/src/rtl/atcam_bank_key.sv",
+    "build/eco/src/rtl/atcam_bank_insert.sv",
+    "build/eco/src/rtl/atcam_bank_allocator.sv",
+    "build/eco/src/rtl/atcam_bank_valid_bits.sv",
+    "build/eco/src/rtl/atcam_bank_ways.sv",
+    "build/eco/src/rtl/atcam_bank_stash_entry.sv",
+    "build/eco/src/rtl/atcam_bank_stash.sv",
+    "build/eco/src/rtl/atcam_bank_select.sv",
+    "build/eco/src/rtl/atcam_bank.sv",
+    "build/eco/src/rtl/atcam_ram_256x128.sv",
+    "build/eco/src/rtl/atcam_rstore_select.sv",
+    "build/eco/src/rtl/atcam_rstore_regs.sv",
+    "build/eco/src/rtl/atcam_rstore_mover.sv",
+    "build/eco/src/rtl/atcam_rstore.sv",
+    "build/eco/src/rtl/atcam.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "atcam_tb",
+    "files": ["tb/atcam_tb_pkg.sv", "tb/atcam_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=migration",
+      "+test=abort",
+      "+test=ring",
+      "+test=resets",
+      "+test=commands",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/atcam_model.py",
+  "macros": ["ram_1r1w_128x64", "fakeram_256x128", "atcam_bank", "atcam_rstore"],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": ["constraints/atcam_func.sdc"]
+  },
+  "goal": {"figure": "period_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
