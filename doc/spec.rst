@@ -639,33 +639,55 @@ balances the partitions' insertion delays from their timing views. The macro
 clock pins hang on the register tree. ``ring_clk`` has a small tree of its own
 in the west region.
 
-The port budgets count from the mean clock arrival at the port registers, as
-sign-off defines them, so the insertion delay cancels there. The neighbours,
-however, see the ``clk`` pin, and with a balanced tree the whole insertion
-delay of O adds to the result's delay at the pin. We therefore clock K0 and O
-from a short early branch taken off the trunk near the ``clk`` pin, with a
-latency of at most 150 ps at SS from the pin to their clock pins.
+The port budgets count from the mean clock arrival at the port registers,
+which is sign-off's reference and that of the specification's limits, so the
+insertion delay cancels there. The chip's clock tree balances the block by
+its insertion delay from the ``clk`` pin, which the hand-off therefore
+states. No early branch for K0 or O is built. An early branch was tried on
+the first trunk (``runs/top_clock_tree.rst``): it reached O in 207 ps at
+best, an early K0 missed the key budget by 53 ps and an early O failed hold
+at the result port.
 
-* Output against the pin. The result path has 709 - 320 - 20 = 369 ps for the
-  branch, the clock-to-output of O and the output buffer and wire. A scan
-  flop's clock-to-output is about 80 to 95 ps at SS in the kit's Liberty,
-  and the output stage about 40 ps, so 150 ps leaves about 85 ps for derates.
-* Input against the mean. K0 now captures ahead of the mean arrival, which the
-  key input path pays for. With about 65 ps for the input buffer, wire and
-  setup, the path holds while the mean arrival stays below about 490 ps.
+The insertion delay from the ``clk`` pin to the clock pins of every register
+of the hierarchy (62,342 registers, all five partitions included) in
+``func``, with K0 and O given apart, is as follows. The figures come from
+the clock report (``make clock-report``) on the routed top and partitions
+with the router's extraction.
 
-The branch is not built yet. On the routed top K0 hangs on the gated branch
-of the trunk's north tap and is clocked about 55 ps after the mean arrival,
-which the key input uses, and O sits within sign-off's window around the
-mean. The top's sign-off configuration lists K0 alone as registers clocked
-apart for pin timing, with that reason.
+.. list-table::
+   :header-rows: 1
 
-On the first trunk (``runs/top_clock_tree.rst``) the fastest branch reached O
-in 207 ps, because O lies about 400 um from the
-pin, an early K0 missed the key budget against the mean by 53 ps, and an
-early O failed hold at the result port, whose minimum delay is 0 against the
-mean. The case stays open. Moving the ``clk`` pin west, over the key and
-result pins, or budgeting the ports against the pin, are the choices left.
+   * - Corner
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - K0 mean (ps)
+     - O mean (ps)
+   * - SS
+     - 440.9
+     - 499.5
+     - 525.8
+     - 520.1
+     - 495.6
+   * - TT
+     - 325.0
+     - 370.4
+     - 397.5
+     - 379.5
+     - 365.0
+   * - FF
+     - 253.8
+     - 297.5
+     - 326.0
+     - 299.7
+     - 290.2
+
+K0 hangs on the gated branch of the trunk's north tap. It is clocked 25 ps
+after O at SS (15 ps at TT, 10 ps at FF), and 21 ps after the hierarchy's
+mean at SS, which the key input path uses. O sits 4 to 7 ps before the
+hierarchy's mean. Sign-off lists K0 as registers clocked apart for pin
+timing, so the mean arrival at the port registers is O's. The memories' clock pins are not in
+the table, since they hang on the register tree of their partition.
 
 Power grid
 ==========

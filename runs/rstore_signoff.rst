@@ -86,3 +86,55 @@ store was routed again with no router marker and passed once more:
 
 Setup is +42.8 ps, hold +4.8 ps and the static drop 0.38%, recorded in
 ``signoff.csv``.
+
+Outline at 64%
+==============
+
+The specification's derivation first kept the rule store at 119 um, the
+height that the strip leaves, at 62.3% against the 64% target. The height is
+free, since the banks set the strip's, so the outline was derived from the
+target like the bank's: 340 x 116 um, 63.8% at floorplan on the same frozen
+netlist. The top region above the rule store grows from 21 to 24 um. The
+floorplan check's tolerance on starting utilization went from 2 points to
+half a point, because synthesis repeats exactly and a row of the outline
+moves the figure by about 0.2 points.
+
+The rule store routed with no router marker at +41.9 ps setup and +10.2 ps
+hold, and its whole run passed (sign-off run on commit ``4216020``, recorded
+in ``signoff.csv``):
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed
+   goals die_area_um2 39440 (at most 39500)
+   ir drop/VSS 0.50114 % (at most 1.5), 3.51 mV at clkbuf_leaf_13_clk (59.13, 112.86)
+   SIGNOFF PASS atcam_rstore: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 340 x 119 um
+     - 340 x 116 um
+   * - Die, core area (um2)
+     - 40,460, 39,530
+     - 39,440, 38,523
+   * - Utilization at floorplan
+     - 62.3%
+     - 63.8%
+   * - Setup, hold at sign-off (ps)
+     - +42.8, +4.8
+     - +47.8, +9.1
+   * - Static drop, worst rail
+     - 0.38%
+     - 0.50%
+   * - Cell area (um2)
+     - 1,022
+     - 1,026
+   * - Wire length (um)
+     - 426,351
+     - 425,331
+
+The drop rose with the smaller grid area under the same memory power and
+stays well inside the 1.5% share of this level.
