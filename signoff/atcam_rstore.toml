@@ -77,6 +77,18 @@ lef = "views/ram_1r1w_128x64.lef"
 lib = { slow = "views/ram_1r1w_128x64.lib", typical = "views/ram_1r1w_128x64.lib", fast = "views/ram_1r1w_128x64.lib" }
 model = ["views/ram_1r1w_128x64.v"]
 
+# COVERAGE
+[[coverage.exclude]]
+module = "atcam_rstore_mover"
+text = ["default: state_next = IDLE;"]
+reason = "the register file drives cmd_op only with 0 (insert), 1 (rehash) or 2 (read) and the column stages carry it unchanged, so op 3 never reaches the rule store"
+
+[[coverage.exclude]]
+module = "atcam_rstore_mover"
+text = ["default: begin"]
+# The text also matches the default arm of the read address case, which every run reaches.
+reason = "state leaves reset as INIT and every arm assigns a named state, so the five unused codes of the 4-bit state never occur and the default arm of the next-state case is only a return to IDLE"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

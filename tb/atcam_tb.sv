@@ -618,6 +618,8 @@ module atcam_tb;
   int dropped_frames;
   bit allow_drop;
   bit ring_pause;
+  int frame_after [SLOTS];                    // frame that this one waits for, -1 for none
+  int frame_gap [SLOTS];                      // ring cycles from that frame's header to this one's
 
   function automatic logic [31:0] make_header(logic [1:0] op, logic [15:0] addr);
     return {8'd0, 1'b0, 2'd0, 1'b0, op, 2'b00, addr};
@@ -636,6 +638,7 @@ module atcam_tb;
     frame_no_apply[slot] = 0;
     frame_care[slot] = '0;
     frame_confirms[slot] = 0;
+    frame_after[slot] = -1;
     tx_queue.push_back(ticket);
     return ticket;
   endfunction
@@ -769,9 +772,21 @@ module atcam_tb;
     end
   endfunction
 
+  function automatic bit held_back(int ticket);
+    int slot;
+    int after;
+    slot = ticket % SLOTS;
+    after = frame_after[slot];
+    if (after < 0)
+      return 0;
+    return frame_state[after % SLOTS] == 0 || ring_cycle < frame_sent[after % SLOTS] + longint'(frame_gap[slot]);
+  endfunction
+
   function automatic void ring_drive();
     int slot;
-    if (!ring_sample[1] || !ring_rst_n || (in_word == 0 && (tx_queue.size() == 0 || ring_pause))) begin
+    bit idle;
+    idle = in_word == 0 && (tx_queue.size() == 0 || ring_pause || held_back(tx_queue[0]));
+    if (!ring_sample[1] || !ring_rst_n || idle) begin
       ring_in_valid <= 0;
       ring_in_data <= '0;
       return;
@@ -918,6 +933,57 @@ module atcam_tb;
     end
     if (!ok)
       fail($sformatf("the second of two reads (%h, then %h) never returned its data", first_addr, second_addr));
+  endtask
+
+  // READ TURNAROUND
+  // A collect that follows a read request's header by a set number of ring
+  // cycles must find the data not ready below TURN_FIRST and ready from
+  // TURN_SURE on. The two-flop synchronizer of the return toggle sets
+  // TURN_FIRST. The ring phase moves against the core by 0.455 ns a ring
+  // cycle, so the trials sweep it.
+  localparam int TURN_FIRST = 5;
+  localparam int TURN_SURE = 6;
+
+  task automatic read_turnaround(input int trials);
+    int request;
+    int collect;
+    int gap;
+    int served [16];
+    int unserved [16];
+    foreach (served[d]) begin
+      served[d] = 0;
+      unserved[d] = 0;
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      ring_idle();
+      wait_cycles(trial % 6);
+      gap = 3 + trial % 5;
+      request = read_request(REG_VERSION);
+      collect = ring_send(make_header(OP_COLLECT, REG_VERSION), 32'h0);
+      frame_after[collect % SLOTS] = request;
+      frame_gap[collect % SLOTS] = gap;
+      ring_wait(collect);
+      if (frame_sent[collect % SLOTS] != frame_sent[request % SLOTS] + gap)
+        fail($sformatf("bench: collect sent %0d ring cycles after its read request, not %0d",
+                       frame_sent[collect % SLOTS] - frame_sent[request % SLOTS], gap));
+      if (frame_status(request) != 1)
+        fail($sformatf("read request for the turnaround got status %0d", frame_status(request)));
+      if (frame_status(collect) == 1) begin
+        served[gap]++;
+        if (frame_data_out[collect % SLOTS] !== 32'h4154_0001)
+          fail($sformatf("collect %0d ring cycles after a VERSION read returned %h", gap,
+                         frame_data_out[collect % SLOTS]));
+        if (gap < TURN_FIRST)
+          fail($sformatf("read data ready %0d ring cycles after the request, earliest is %0d", gap, TURN_FIRST));
+      end else begin
+        unserved[gap]++;
+        if (gap >= TURN_SURE)
+          fail($sformatf("read data not ready %0d ring cycles after the request", gap));
+      end
+    end
+    foreach (served[d])
+      if (served[d] + unserved[d] > 0)
+        $display("turnaround %0d ring cycles: %0d ready, %0d not ready", d, served[d], unserved[d]);
   endtask
 
   // One key for each target, back to back.
@@ -1387,7 +1453,79 @@ module atcam_tb;
       fail($sformatf("R2: probe into an empty bucket gave RESULT %h, expected way 0", result));
     check_reg(REG_STASH_COUNT);
     check_reg(REG_STATUS);
+    slot_rounds();
     wait_cycles(100);
+  endtask
+
+  // Region 1 moves between banks 1 and 2, so that every round is checked
+  // with the old bank already cleared. In the first four rounds one rule
+  // sits in way 0 of each bucket of one parity and the other half stays
+  // empty, so that a search-valid bit set by a bucket one bit away shows as
+  // a rule that no key finds. The gather rounds then move every position
+  // through every key byte under the all-zero and all-one rules, which land
+  // in bucket 0 whatever the positions are.
+  task automatic slot_rounds();
+    positions_t rounds [4];
+    positions_t gather;
+    int even_buckets [$];
+    int odd_buckets [$];
+    logic [127:0] value;
+    longint rehash_cycles;
+    logic [10:0] expect_result;
+
+    for (int b = 0; b < 128; b++)
+      if ($countones(7'(b)) % 2 == 0)
+        even_buckets.push_back(b);
+      else
+        odd_buckets.push_back(b);
+    rounds[0] = default_positions();
+    rounds[1] = spread_positions(16, 1);
+    rounds[2] = spread_positions(32, 1);
+    rounds[3] = spread_positions(48, 1);
+
+    // bank 2 becomes the spare
+    migrate(2, rehash_cycles);
+    if (spare != 2)
+      fail("bench: bank 2 did not become the spare");
+
+    // even buckets of bank 1 by single inserts
+    stream_clear();
+    for (int n = 0; n < 64; n++) begin
+      value = steer_value(rng.bits128(), rounds[0], 7'(even_buckets[n]));
+      value = steer_value(value, rounds[1], 7'(odd_buckets[n]));
+      value = steer_value(value, rounds[2], 7'(odd_buckets[63 - n]));
+      value = steer_value(value, rounds[3], 7'(even_buckets[63 - n]));
+      stream_add(512 + n, value, '1, unique_id(n, 4001));
+    end
+    stream_add(512 + 64, '0, '1, 16'h0011);
+    stream_add(512 + 65, '1, '1, 16'h0012);
+    target_value.delete();
+    target_mask.delete();
+    insert_stream();
+    foreach (stream_result[n]) begin
+      expect_result = {6'(n < 64 ? 0 : n - 63), 1'b0, 3'(CODE_OK), 1'b1};
+      if (stream_result[n][10:0] !== expect_result)
+        fail($sformatf("slot rounds: insert %0d gave RESULT %h, expected %h", n, stream_result[n], expect_result));
+    end
+    sweep_targets();
+
+    // odd buckets of bank 2, odd of bank 1, even of bank 2
+    for (int round = 1; round < 4; round++) begin
+      write_positions(spare, rounds[round]);
+      migrate(1, rehash_cycles);
+      sweep_targets();
+    end
+
+    // every position in every byte, in both banks
+    for (int step = 0; step < 32; step++) begin
+      for (int i = 0; i < 14; i++)
+        gather[i] = 7'(8 * ((i + step / 2) % 16) + (3 * i + step / 2) % 8);
+      write_positions(spare, gather);
+      migrate(1, rehash_cycles);
+      sweep_targets();
+    end
+    check_reg(REG_STASH_COUNT);
+    check_reg(REG_STATUS);
   endtask
 
   // R6, R7 and R2 (abort with rules in flight, then a retry).
@@ -1559,6 +1697,7 @@ module atcam_tb;
 
     // two read requests before a collect
     read_two(REG_VERSION, REG_THRESHOLD);
+    read_turnaround(40);
 
     // FIFO overflow: back-to-back insert commands, each holding the pop for
     // its bank round trip, until a frame is dropped
