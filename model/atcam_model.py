@@ -13,6 +13,14 @@ EMPTY_ID = 0xFFFF
 KEY_BITS = 128
 KEY_MASK = (1 << KEY_BITS) - 1
 
+# REVISIONS
+# The ECO revision keeps the last STASH_RESERVE stash slots for rules that
+# fit no bucket of the bank's positions.
+BASE = "base"
+ECO = "eco"
+REVISIONS = (BASE, ECO)
+STASH_RESERVE = 4
+
 # RESULT CODES
 OK = 0
 BUSY = 1
@@ -100,10 +108,13 @@ def set_word(x, number, data):
 # BANK
 
 class Bank:
-    def __init__(self, stash_entries=STASH_ENTRIES):
+    def __init__(self, stash_entries=STASH_ENTRIES, revision=BASE):
         if not 12 <= stash_entries <= 40:
             raise ValueError(f"STASH_ENTRIES {stash_entries} outside 12..40")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
         self.stash_entries = stash_entries
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -133,6 +144,10 @@ class Bank:
                 if bucket[way] is None:
                     bucket[way] = rule
                     return Ack(full=False, stash=False, slot=way)
+
+            if self.revision == ECO and self.stash_count >= self.stash_entries - STASH_RESERVE:
+                self.overflow = True
+                return Ack(full=True, stash=False, slot=0)
 
         for slot in range(self.stash_entries):
             if self.stash[slot] is None:
@@ -198,8 +213,9 @@ class RuleStore:
 # TOP
 
 class Atcam:
-    def __init__(self, stash_entries=STASH_ENTRIES):
-        self.banks = [Bank(stash_entries) for _ in range(BANKS)]
+    def __init__(self, stash_entries=STASH_ENTRIES, revision=BASE):
+        self.revision = revision
+        self.banks = [Bank(stash_entries, revision) for _ in range(BANKS)]
         self.store = RuleStore()
         self.reset()
 

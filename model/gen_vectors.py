@@ -8,8 +8,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from atcam_model import (  # noqa: E402
-    BANK_FULL, BANKS, BUCKETS, EMPTY_ID, KEY_BITS, KEY_MASK, OCCUPIED, OK, POSITIONS,
-    REGION_ENTRIES, RESERVED_ID, STASH_ENTRIES, Atcam, Rule, bit,
+    BANK_FULL, BANKS, BASE, BUCKETS, ECO, EMPTY_ID, KEY_BITS, KEY_MASK, OCCUPIED, OK, POSITIONS,
+    REGION_ENTRIES, RESERVED_ID, REVISIONS, STASH_ENTRIES, STASH_RESERVE, Atcam, Rule, bit,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -26,6 +26,13 @@ FILES = {
     "keys": "vectors_keys.hex",
 }
 DIGITS = {"counts": 8, "positions": 2, "rules": 71, "expect": 3, "keys": 37}
+
+
+def file_names(revision):
+    # the ECO set sits beside the base set, as vectors_eco_*.hex
+    if revision == BASE:
+        return FILES
+    return {name: file_name.replace("vectors_", f"vectors_{revision}_", 1) for name, file_name in FILES.items()}
 
 
 # RULE SHAPES
@@ -192,6 +199,30 @@ class RuleSet:
         return order
 
 
+# ECO RESERVE
+# Appended to the ECO set once the base rules are in. Region 1's stash is
+# topped up to 35 with rules that do not fit, then a full bucket overflows
+# twice (slot 35, then bank-full at 36), a non-fitting rule takes slot 36,
+# the bucket overflows again, and non-fitting rules take slots 37 to 39
+# before the last of them meets a full stash.
+
+def reserve_rules(rules, bank):
+    last_open = bank.stash_entries - STASH_RESERVE
+    if bank.stash_count >= last_open:
+        raise ValueError(f"region 1 stash already at {bank.stash_count}, the reserve test needs less than {last_open}")
+    full_bucket = next(index for index, ways in enumerate(bank.ways) if all(ways))
+    plan = ["loose"] * (last_open - 1 - bank.stash_count)
+    plan += ["overflow", "overflow", "loose", "overflow"] + ["loose"] * (STASH_RESERVE - 1) + ["loose"]
+    tail = []
+    for kind in plan:
+        if kind == "overflow":
+            rules.add_fitting(1, bucket=full_bucket)
+        else:
+            rules.add_loose(1)
+        tail.append(rules.sequences[1][-1])
+    return tail
+
+
 def build_rules(seed):
     rules = RuleSet(seed)
     rules.fill_bank_zero()
@@ -241,10 +272,10 @@ def key_word(key, hit, rule_id):
     return (hit << 144) | (rule_id << 128) | key
 
 
-def generate(seed):
+def generate(seed, revision=BASE):
     rules, order = build_rules(seed)
 
-    top = Atcam()
+    top = Atcam(revision=revision)
     for bank in range(BANKS):
         for index in range(POSITIONS):
             assert top.write_position(bank, index, rules.positions[bank][index])
@@ -253,6 +284,13 @@ def generate(seed):
     for entry, rule in order:
         top.insert_rule(entry, rule)
         expect.append(top.result() & 0xFFF)
+
+    if revision == ECO:
+        tail = reserve_rules(rules, top.banks[1])
+        for entry, rule in tail:
+            top.insert_rule(entry, rule)
+            expect.append(top.result() & 0xFFF)
+        order = order + tail
 
     keys = build_keys(rules, order, expect)
     results = [top.search(key) for key in keys]
@@ -267,17 +305,18 @@ def generate(seed):
     return lines, top
 
 
-def write_files(lines, directory):
+def write_files(lines, directory, revision=BASE):
     directory.mkdir(parents=True, exist_ok=True)
+    names = file_names(revision)
     for name, values in lines.items():
         digits = DIGITS[name]
         text = "".join(f"{value:0{digits}x}\n" for value in values)
-        (directory / FILES[name]).write_text(text)
+        (directory / names[name]).write_text(text)
 
 
-def read_files(directory):
+def read_files(directory, revision=BASE):
     lines = {}
-    for name, file_name in FILES.items():
+    for name, file_name in file_names(revision).items():
         values = []
         for number, text in enumerate((directory / file_name).read_text().splitlines()):
             if len(text) != DIGITS[name]:
@@ -289,9 +328,9 @@ def read_files(directory):
 
 # CHECK
 
-def check(directory):
+def check(directory, revision=BASE):
     try:
-        lines = read_files(directory)
+        lines = read_files(directory, revision)
     except (OSError, ValueError) as error:
         return [str(error)]
 
@@ -309,7 +348,7 @@ def check(directory):
     if errors:
         return errors
 
-    top = Atcam()
+    top = Atcam(revision=revision)
     for offset, position in enumerate(lines["positions"]):
         if position > 0x7F or not top.write_position(offset // POSITIONS, offset % POSITIONS, position):
             errors.append(f"position line {offset} refused")
@@ -369,13 +408,41 @@ def statistics(lines, top):
     return report, codes, multi_bank
 
 
-def coverage_errors(codes, multi_bank, top):
+def reserve_events(lines):
+    # Replays the rules and counts the outcomes that only the ECO revision gives.
+    top = Atcam(revision=ECO)
+    for offset, position in enumerate(lines["positions"]):
+        top.write_position(offset // POSITIONS, offset % POSITIONS, position)
+    refused_with_room = 0
+    reserved_slots = set()
+    for word in lines["rules"]:
+        entry = word >> 272
+        rule = Rule(word & KEY_MASK, (word >> 128) & KEY_MASK, (word >> 256) & 0xFFFF)
+        bank = top.banks[top.region_map[entry // REGION_ENTRIES]]
+        count = bank.stash_count
+        code = top.insert_rule(entry, rule)
+        if code == BANK_FULL and count < bank.stash_entries:
+            refused_with_room += 1
+        if code == OK and not bank.fits(rule.mask) and count >= bank.stash_entries - STASH_RESERVE:
+            reserved_slots.add(count)
+    return refused_with_room, reserved_slots
+
+
+def coverage_errors(codes, multi_bank, top, lines=None):
     errors = []
     for code in (OK, BANK_FULL, OCCUPIED, RESERVED_ID):
         if codes[code] == 0:
             errors.append(f"no insert with result code {code}")
-    if top.banks[0].stash_count != top.banks[0].stash_entries:
+    if top.revision == BASE and top.banks[0].stash_count != top.banks[0].stash_entries:
         errors.append("bank 0 stash is not full")
+    if top.revision == ECO:
+        if top.banks[1].stash_count != top.banks[1].stash_entries:
+            errors.append("bank 1 stash is not full")
+        refused_with_room, reserved_slots = reserve_events(lines)
+        if refused_with_room < 2:
+            errors.append(f"only {refused_with_room} fitting rules refused with stash slots free")
+        if len(reserved_slots) < STASH_RESERVE:
+            errors.append(f"non-fitting rules took only reserved slots {sorted(reserved_slots)}")
     if multi_bank < 100:
         errors.append(f"only {multi_bank} keys hit more than one bank")
     return errors
@@ -384,20 +451,22 @@ def coverage_errors(codes, multi_bank, top):
 def main():
     parser = argparse.ArgumentParser(description="Write or check the search and insert vectors.")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
+    parser.add_argument("--revision", choices=REVISIONS, default=BASE,
+                        help="allocator revision of the model; eco writes vectors_eco_*.hex")
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("--check", action="store_true", help="check the files in --out against the model")
     arguments = parser.parse_args()
 
     if arguments.check:
-        errors = check(arguments.out)
+        errors = check(arguments.out, arguments.revision)
         for error in errors[:20]:
             print(f"error: {error}")
         print(f"{len(errors)} errors in {arguments.out}")
         return 1 if errors else 0
 
-    lines, top = generate(arguments.seed)
+    lines, top = generate(arguments.seed, arguments.revision)
     report, codes, multi_bank = statistics(lines, top)
-    errors = coverage_errors(codes, multi_bank, top)
+    errors = coverage_errors(codes, multi_bank, top, lines)
     for line in report:
         print(line)
     for error in errors:
@@ -405,7 +474,7 @@ def main():
     if errors:
         return 1
 
-    write_files(lines, arguments.out)
+    write_files(lines, arguments.out, arguments.revision)
     print(f"written to {arguments.out}")
     return 0
 
