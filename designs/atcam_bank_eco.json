@@ -24,10 +24,10 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "atcam_bank_tb",
-    "files": ["tb/atcam_tb_pkg.sv", "tb/atcam_bank_tb.sv"],
+    "files": ["build/eco/src/tb/atcam_tb_pkg.sv", "build/eco/src/tb/atcam_bank_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1"]
+    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1", "+test=eco_five_free", "+test=eco_four_free", "+test=eco_nofit_reserved", "+test=eco_nofit_full", "+test=eco_back_to_back"]
   },
   "spec": "doc/spec.rst",
   "model": "model/atcam_model.py",

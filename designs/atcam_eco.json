@@ -42,7 +42,7 @@
   ],
   "bench": {
     "top": "atcam_tb",
-    "files": ["tb/atcam_tb_pkg.sv", "tb/atcam_tb.sv"],
+    "files": ["build/eco/src/tb/atcam_tb_pkg.sv", "build/eco/src/tb/atcam_tb.sv"],
     "inc": [],
     "data": ["tests/cases/*.hex"],
     "plusargs": [
@@ -55,7 +55,7 @@
       "+test=commands",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    , "+test=eco_trigger", "+test=eco_rehash"]
   },
   "spec": "doc/spec.rst",
   "model": "model/atcam_model.py",
