@@ -2,19 +2,19 @@ name,figure,value
 atcam,bench_latency_cycles,13
 atcam,bench_rehash_cycles,565
 atcam,bench_search_rate_pct,100
-atcam,cell_area_um2,3275.85
+atcam,cell_area_um2,3227.09
 atcam,core_area_um2,174421
 atcam,die_area_um2,176958
 atcam,excepted_endpoints,384
 atcam,exceptions,25
-atcam,hold_slack_ns,0.011259
+atcam,hold_slack_ns,0.010311
 atcam,max_delays_ns,0.709
 atcam,period_ns,0.709
-atcam,power_mw,914.982
-atcam,setup_slack_ns,0.042093
+atcam,power_mw,914.516
+atcam,setup_slack_ns,0.022511
 atcam,synth_cells,9202
 atcam,timed_endpoints,19899
-atcam,wire_length_um,593106
+atcam,wire_length_um,600844
 atcam_bank,bench_bank_latency_cycles,8
 atcam_bank,cell_area_um2,8843.95
 atcam_bank,core_area_um2,22285.1
@@ -31,15 +31,15 @@ atcam_bank,wire_length_um,467882
 atcam_rstore,bench_latency_cycles,13
 atcam_rstore,bench_rehash_cycles,565
 atcam_rstore,bench_search_rate_pct,100
-atcam_rstore,cell_area_um2,1021.68
-atcam_rstore,core_area_um2,39529.8
-atcam_rstore,die_area_um2,40460
+atcam_rstore,cell_area_um2,1025.83
+atcam_rstore,core_area_um2,38523.2
+atcam_rstore,die_area_um2,39440
 atcam_rstore,excepted_endpoints,0
 atcam_rstore,exceptions,3
-atcam_rstore,hold_slack_ns,0.004831
+atcam_rstore,hold_slack_ns,0.009141
 atcam_rstore,period_ns,0.709
-atcam_rstore,power_mw,136.2
-atcam_rstore,setup_slack_ns,0.04282
+atcam_rstore,power_mw,136.152
+atcam_rstore,setup_slack_ns,0.047808
 atcam_rstore,synth_cells,4123
 atcam_rstore,timed_endpoints,9807
-atcam_rstore,wire_length_um,426351
+atcam_rstore,wire_length_um,425331

@@ -192,6 +192,45 @@ router could not see it. The row in ``signoff/pending`` names it; the
 abstract needs the partitions' cuts near the edge, which was not done in
 this pass, so the design is not signed off.
 
+Sixth run: cuts in the abstracts
+================================
+
+The partitions' abstracts now carry their own via cuts within 1 um of the
+outline as obstructions (bank: 1 V2, 344 V3, 353 V4 and 50 V5; rule store:
+2,497 V1, 223 V2, 511 V3, 496 V4 and 251 V5, counted by
+``scripts/abstract_edge_cuts.py``), so the class of the fifth run's V5
+marker is closed at every partition pin rather than at the one sampled
+window. The rule store was floorplanned at 340 x 116 um at the same time
+(``rstore_signoff.rst``). The top's second global route then read -119 ps
+on the reset into K0 and the insert bus between columns, and detailed
+routing ended at -34 ps, so the top now repairs once more on the second
+route's wires before an incremental route. It routed with no router marker
+at +12.3 ps setup and +10.2 ps hold. The sixth whole run, on commit
+``4216020``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  drc          3 of 4 items passed, 1977 s
+         fail pending/rule/V5.S.1-2-3: nothing fails under the pending row atcam:drc:rule/V5.S.1-2-3: remove the row
+   SIGNOFF FAIL atcam (not signed off): 28 passed; failed: drc
+
+The only failure is the pending row itself, which nothing fails any more,
+so the row was removed. Setup is +22.5 ps, hold +10.3 ps, the static drop
+1.25%, and the top's own cells take 3,227.1 um2 (``signoff.csv``). The deck
+ran on 364 of the die's 1,819 windows, as in every run, so the cut class
+rests on the abstracts, not on the sample.
+
+On the same layout, flat timing reads -1.0 ps of setup at SS on the key
+input into K0 against the whole hierarchy's mean arrival, which the top's
+own run, against its port registers, reads at +22.5 ps. K0 sits behind its
+clock gate, 28 ps before the flow's reference at SS but 72 ps after it at
+FF, so hold repair put about 110 ps of delay cells on each key input at FF,
+which cost about 300 ps at SS. The miss is listed in ``signoff/pending``.
+The clock report, the scan shift simulation of all 16 chains, the SLVT
+(22.3% at the top) and floorplan checks pass.
+
 Own checks on the same layout
 =============================
 
