@@ -135,6 +135,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 # LATER STAGES AND PROJECT CHECKS
 include $(wildcard flow/backend.mk ci.mk)
 include eco/eco.mk
+include eco/layout.mk
 
 # README PICTURE
 # The committed picture is a reduced copy of the top's routed layout picture.

@@ -1,0 +1,100 @@
+# ECO LAYOUT
+# The ECO bank is made from the routed base bank, which stays frozen: the
+# changed registers' cones are copied in from the ECO netlist, and only the
+# new and resized cells are placed and their nets routed again. Its database
+# takes the base's file names under $(ECO_BUILD)/atcam_bank.
+ECO_BANK := $(ECO_BUILD)/atcam_bank
+BASE_BANK := $(BUILD)/atcam_bank
+
+# The ECO's Tcl files are kept out of the front stages' stamps, so that
+# adding them does not place the frozen base again.
+ECO_FLOW := flow/lib/eco.tcl flow/lib/run_eco.tcl
+FLOW_LIB := $(filter-out $(ECO_FLOW),$(FLOW_LIB))
+
+ECO_LIMIT_CELLS := 400
+ECO_LIMIT_MOVED_PCT := 3
+
+.PHONY: eco-edits eco-layout eco-views eco-loop eco-report check-eco check-eco-selftest
+
+# EDIT LIST
+ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS_atcam_bank)
+ECO_FUNCTION_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(LIB_FILES_SLOW))
+eco_edits_inputs = $(BASE_BANK)/synth.v $(ECO_BANK)/synth.v $(BASE_BANK)/final.v \
+  scripts/eco_cones.py scripts/defread.py
+# $(1) layout netlist, $(2) edit list
+eco_cones = $(PYTHON_EXE) scripts/eco_cones.py --base $(BASE_BANK)/synth.v --eco $(ECO_BANK)/synth.v \
+  --layout $(1) --lef $(ECO_LEFS) --lib $(ECO_FUNCTION_LIBS) \
+  --hold $(EQUIV_SCAN_ENABLE)=0 --skip-ports '$(EQUIV_SCAN_OUT)*' --out $(2)
+eco_edits_command = $(call eco_cones,$(BASE_BANK)/final.v,$(ECO_BANK)/eco_edits.txt) \
+  > $(ECO_BANK)/eco_edits.log 2>&1 || { tail -20 $(ECO_BANK)/eco_edits.log; false; }
+
+eco-edits: synth-eco
+	$(call stage,$(ECO_BANK)/eco_edits.txt,$(eco_edits_inputs),$(ECO_LEFS) $(ECO_FUNCTION_LIBS),$(eco_edits_command))
+
+# LAYOUT
+# The flow's scripts take the ECO folder as their build folder.
+eco_pnr_command = $(subst BUILD_DIR=$(BUILD) ,BUILD_DIR=$(ECO_BUILD) ,$(call backend_command,atcam_bank,$(1),$(2)))
+eco_layout_inputs = $(ECO_BANK)/eco_edits.txt.sha256 $(BASE_BANK)/final.odb $(BASE_BANK)/final.spef \
+  $(ECO_FLOW) flow/lib/markers.tcl flow/lib/scan.tcl $(call backend_scripts,atcam_bank) \
+  $(SDC_atcam_bank) $(call shift_sdc,atcam_bank)
+eco_layout_command = ln -sf $(abspath $(BASE_BANK)/final.odb) $(ECO_BANK)/base.odb && \
+  env BASE_SPEF=$(BASE_BANK)/final.spef ECO_EDITS=$(ECO_BANK)/eco_edits.txt \
+  $(call eco_pnr_command,flow/lib/run_eco.tcl,$(ECO_BANK)/eco.log)
+eco_gds_command = $(subst $(BUILD)/atcam_bank/,$(ECO_BANK)/,$(call gds_command,atcam_bank))
+
+eco-layout: eco-edits
+	$(call stage,$(ECO_BANK)/final.def,$(eco_layout_inputs),$(PNR_THREADS),$(eco_layout_command))
+	$(call stage,$(ECO_BANK)/final.gds,$(subst $(BUILD)/atcam_bank/,$(ECO_BANK)/,$(call gds_inputs,atcam_bank)),,$(eco_gds_command))
+	@$(MAKE) --no-print-directory eco-views eco-report
+
+# PARTITION VIEWS
+# The base rule runs on the ECO folder, with the final stage taken as made.
+eco-views:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) -o final-atcam_bank views-atcam_bank
+
+# INSERT LOOP AND CHANGES
+# The loop is read on both layouts in the same way, at the slow corner, by
+# default with the router's extraction. LOOP_SPEF and ECO_LOOP_SPEF may name
+# sign-off's instead.
+ECO_LOOP_SPEF ?= $(ECO_BANK)/final.spef
+
+eco-loop:
+	$(MAKE) --no-print-directory loop-atcam_bank LOOP_SPEF=$(LOOP_SPEF)
+	env LOOP_SPEF=$(ECO_LOOP_SPEF) $(call eco_pnr_command,flow/lib/run_loop.tcl,$(ECO_BANK)/loop.log)
+
+# $(1) ECO bank folder
+eco_report = $(PYTHON_EXE) scripts/eco_report.py --base $(BASE_BANK) --eco $(1) \
+  --max-cells $(ECO_LIMIT_CELLS) --max-moved-pct $(ECO_LIMIT_MOVED_PCT)
+
+eco-report: eco-loop
+	$(call eco_report,$(ECO_BANK)) | tee $(ECO_BANK)/reports/eco_changes.rpt
+
+# CHECKS
+# Every chain of the ECO bank flushes, and the router leaves no marker and
+# no negative slack.
+check-eco:
+	@failed=0; \
+	$(CHECK_PYTHON) scripts/scan_shift.py atcam_bank --build $(ECO_BUILD) || failed=1; \
+	$(CHECK_PYTHON) scripts/check_stage.py atcam_bank final --build $(ECO_BUILD) || failed=1; \
+	exit $$failed
+
+# Bad inputs that the ECO's own checks must reject: a layout netlist with
+# one gate of another function, and an ECO layout with every cell moved by
+# one site.
+ECO_SELFTEST := $(ECO_BUILD)/selftest
+
+check-eco-selftest:
+	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)/atcam_bank/reports
+	@sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(BASE_BANK)/final.v > $(ECO_SELFTEST)/final.v
+	@if $(call eco_cones,$(ECO_SELFTEST)/final.v,$(ECO_SELFTEST)/eco_edits.txt) > $(ECO_SELFTEST)/cones.log 2>&1; then \
+	  echo "the edit list check passed a layout with a changed gate"; exit 1; \
+	fi
+	@tail -1 $(ECO_SELFTEST)/cones.log
+	@perl -pe 's/(\+ PLACED \( )(\d+)/$$1.($$2 + 54)/e' $(ECO_BANK)/final.def > $(ECO_SELFTEST)/atcam_bank/final.def
+	@cp $(addprefix $(ECO_BANK)/reports/,loop_final.rpt final_summary.rpt final_drc.rpt) $(ECO_SELFTEST)/atcam_bank/reports/
+	@if $(call eco_report,$(ECO_SELFTEST)/atcam_bank) > $(ECO_SELFTEST)/report.log 2>&1; then \
+	  echo "the ECO report passed a layout with every cell moved"; exit 1; \
+	fi
+	@tail -1 $(ECO_SELFTEST)/report.log
+	@echo "the ECO checks reject both bad cases"

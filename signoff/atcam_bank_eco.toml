@@ -1,0 +1,121 @@
+include = "signoff/atcam_bank.limits.toml"
+name = "atcam_bank-eco"
+design = "designs/atcam_bank_eco.json"
+
+# The build folder, which a run on another build sets with -D build=FOLDER.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eco/atcam_bank/synth.v"
+def = "$build/eco/atcam_bank/final.def"
+gds = "$build/eco/atcam_bank/final.gds"
+
+# FROZEN BASE
+# The ECO is a scripted change of the routed base bank. Its outline, pins,
+# macros and clock tree stay as routed. Macros are held by the placement
+# check, from which the standard cells that the ECO may remove, resize or
+# move are excepted; the goals below bound those.
+[frozen]
+start = "$build/atcam_bank/final.def"
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+except = [
+  "u_allocator.stash_reserved*",   # the ECO's new register, a new sink on an existing clock leaf
+  "_*",                            # synthesized gates, swept when dead or moved when resized
+  "rebuffer*",                     # repair buffers of the base, swept or moved when resized
+]
+reason = "the reserved-slot ECO adds one register to the allocator's clock leaf and sweeps and resizes gates of the changed cones, within the goals on cells added, resized and moved"
+
+# ECO LIMITS
+# At most 400 cells added or resized and 3% of the base's 55,540 instances
+# (fill aside) moved.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_resized"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 1666
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/atcam_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atcam_bank_shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's floorplan in the port budget notes (doc/budgets.rst).
+[[timing.port]]
+name = "key_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = "ins_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func"]
+output_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.395]
+
+# scan_out carries no data in func, so it gets a nominal budget rather than an exception.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+# The project's own 1R1W view has a typical Liberty only, so every corner reads it and the
+# SDC derates it by 10%. It has no GDS yet, so drc and lvs treat it as a black box.
+[[macro]]
+name = "ram_1r1w_128x64"
+lef = "views/ram_1r1w_128x64.lef"
+lib = { slow = "views/ram_1r1w_128x64.lib", typical = "views/ram_1r1w_128x64.lib", fast = "views/ram_1r1w_128x64.lib" }
+model = ["views/ram_1r1w_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
