@@ -98,3 +98,23 @@ check-eco-selftest:
 	fi
 	@tail -1 $(ECO_SELFTEST)/report.log
 	@echo "the ECO checks reject both bad cases"
+
+# ECO TOP
+# The bank's pins, outline and abstract are frozen, so the ECO top is the
+# base top's routed layout with the ECO bank's views and GDS. The abstracts
+# must be equal, or the top would have to be routed again.
+ECO_TOP := $(ECO_BUILD)/atcam
+eco_top_gds_blocks = $(ECO_BANK)/final.gds $(BUILD)/atcam_rstore/final.gds
+eco_top_gds_command = $(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_TOP)/final.def \
+  --platform $(PLATFORM_DIR) --lefs "$(LAYOUT_LEFS_atcam)" --gds "$(eco_top_gds_blocks)" \
+  --out $(ECO_TOP)/final.gds > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; false; }
+
+.PHONY: eco-top
+eco-top: eco-layout final-atcam
+	cmp $(BASE_BANK)/atcam_bank.lef $(ECO_BANK)/atcam_bank.lef
+	mkdir -p $(ECO_TOP)
+	for file in final.def final.v final.spef final.odb synth.v; do \
+	  cp $(BUILD)/atcam/$$file $(ECO_TOP)/$$file; \
+	done
+	sha256sum $(ECO_TOP)/final.def | cut -c1-64 > $(ECO_TOP)/final.def.sha256
+	$(call stage,$(ECO_TOP)/final.gds,$(ECO_TOP)/final.def.sha256 scripts/merge_gds.py $(addsuffix .sha256,$(eco_top_gds_blocks)),,$(eco_top_gds_command))
