@@ -222,3 +222,53 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,276
      - ``top_signoff.rst``
+   * - rule store at 340 x 116 um, sign-off
+     - ``atcam_rstore``
+     - sign-off (PASS)
+     - +47.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,026
+     - ``rstore_signoff.rst``
+   * - top, first route with cuts in the abstracts
+     - ``atcam``
+     - final (router)
+     - -34.0
+     - -286.6
+     - +9.7
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, repair on the second route
+     - ``atcam``
+     - final (router)
+     - +12.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, sign-off 6
+     - ``atcam``
+     - sign-off (pending row only)
+     - +22.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,227
+     - ``top_signoff.rst``
+   * - bank ECO, scripted stage
+     - ``atcam_bank``
+     - final (router)
+     - +22.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     -
+     - ``eco_bank.rst``
