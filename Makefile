@@ -136,6 +136,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 include $(wildcard flow/backend.mk ci.mk)
 include eco/eco.mk
 include eco/layout.mk
+include flow/handoff.mk
 
 # README PICTURE
 # The committed picture is a reduced copy of the top's routed layout picture.

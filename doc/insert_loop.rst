@@ -1,0 +1,66 @@
+=================
+Insert loop slack
+=================
+
+The insert loop is the single-cycle path of the bank's allocator, from the
+occupancy registers of the addressed bucket through the way-or-stash choice
+to the grant register and the stash count. The ECO changes the decision
+inside this loop, so the design plan (section ECO) reserves 50 ps of setup
+slack in it at SS on the routed bank, with propagated clocks and extracted
+parasitics.
+
+The loop lies wholly inside the bank. The top only carries the insert bus
+and the responses through fixed register stages, and the rule store streams
+rules into that bus, so neither level contains the loop and neither has a
+figure for it.
+
+We read the loop with ``make loop-atcam_bank`` in a session that loads the
+slow corner alone, with the constraints' 5% derates and 20 ps of setup
+uncertainty. ``LOOP_SPEF`` selects the extraction. The loop runs from
+register to register and holds no memory, so its figure does not rest on
+the typical-only memory views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 12 20
+
+   * - Level
+     - Layout
+     - Extraction
+     - Slack at SS (ps)
+     - Source
+   * - bank, base
+     - routed from M2 up, the layout of the fourth bank sign-off run
+     - sign-off's (``SS.spef``)
+     - +91.8
+     - run record Insert loop on the routed bank, last paragraph
+   * - bank, base
+     - the same layout
+     - the router's
+     - +80.2
+     - the same run record
+   * - bank, ECO
+     - the routed ECO bank
+     - sign-off's (``SS.spef``)
+     - **not yet measured**
+     - to be filled in from the ECO bank's sign-off extraction
+   * - bank, ECO
+     - the routed ECO bank
+     - the router's
+     - **not yet measured**
+     - to be filled in from ``make eco-loop``
+   * - top
+     - none
+     - none
+     - no loop
+     - the loop is inside the bank
+   * - rule store
+     - none
+     - none
+     - no loop
+     - the loop is inside the bank
+
+The base bank keeps the 50 ps reserve by 41.8 ps with sign-off's extraction
+and by 30.2 ps with the router's. The ECO bank's figure must be read on its
+own routed layout in the same way and held against the same 50 ps reserve
+and against the base figure above.
