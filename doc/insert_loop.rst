@@ -41,14 +41,14 @@ the typical-only memory views.
      - the same run record
    * - bank, ECO
      - the routed ECO bank
-     - sign-off's (``SS.spef``)
-     - **not yet measured**
-     - to be filled in from the ECO bank's sign-off extraction
+     - sign-off's (``SS.spef``), from a single-group run
+     - +107.8
+     - run record ECO on the bank
    * - bank, ECO
      - the routed ECO bank
      - the router's
-     - **not yet measured**
-     - to be filled in from ``make eco-loop``
+     - +96.8
+     - run record ECO on the bank (``make eco-loop``)
    * - top
      - none
      - none
@@ -61,6 +61,8 @@ the typical-only memory views.
      - the loop is inside the bank
 
 The base bank keeps the 50 ps reserve by 41.8 ps with sign-off's extraction
-and by 30.2 ps with the router's. The ECO bank's figure must be read on its
-own routed layout in the same way and held against the same 50 ps reserve
-and against the base figure above.
+and by 30.2 ps with the router's. The ECO bank's loop, read on its own routed
+layout in the same way, is 16 ps better than the base's, because the repair
+of the changed cones sized up gates of the shared bucket read. Its figure
+with sign-off's extraction comes from a run of single groups, not from a
+whole sign-off run of the ECO bank, which has not been made.
