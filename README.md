@@ -27,16 +27,19 @@ only failure was the pending row of the fifth run's V5 marker, which no
 longer fails and was removed; the partitions' abstracts now carry their own
 cuts near the edge. One own check misses: flat timing reads -1.0 ps of
 setup on the key input into K0 at SS, listed in `signoff/pending` with its
-cause. One `make signoff` from a clean checkout has not yet completed, so
-no single run yet gives SIGNOFF PASS at every level.
+cause. One `make signoff` from a fresh clone of commit `f0dd74e` gave
+SIGNOFF PASS at the bank (29 checks) and the rule store (29 checks); its top
+run had not ended when this was written, so no single run yet gives
+SIGNOFF PASS at every level.
 
 The ECO revision (stash reserve, `doc/spec.rst` section ECO revision) has
 its RTL patch, model, vectors and bench tests in `eco/`, its scripted
 change of the routed bank (`make eco-layout`: 49 cells added, 91 resized,
 5 moved, no router marker, insert loop +96.8 ps against +80.2 ps on the
 base, the router's extraction) and an ECO top built from the base top
-(`make eco-top`). The ECO's sign-off runs, the hand-off views and the
-release are not done. The RTL is frozen (`doc/spec.rst`, section RTL
+(`make eco-top`). The ECO's whole sign-off runs and the release are not done. The top's
+hand-off views build with `make handoff`, and the integration notes are in
+`doc/integration.rst`. The RTL is frozen (`doc/spec.rst`, section RTL
 freeze).
 
 ## Targets and results
