@@ -20,3 +20,12 @@ set recover_power_percent 50
 # into K0 and the insert bus between columns after the repairs had met
 # timing on the first route's wires, and detailed routing ended at -34 ps.
 set repair_after_route 1
+
+# Hold repair runs on estimated wires, which clocked K0 behind its gate up
+# to 50 ps later at the fast corner than the routed tree does. The key
+# inputs into K0 then carried about 300 ps of delay cells at the slow
+# corner, and flat timing missed setup by 1 ps there. Once routed, their
+# delay cells are sized down to the smallest that keeps 25 ps of hold.
+set hold_trim_ports {key_valid key_data[*]}
+set hold_trim_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_trim_margin 25

@@ -39,6 +39,25 @@ if {[file size $drc_report] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 }
+
+# HOLD CELL TRIM
+# A level that names ports in hold_trim_ports has its delay cells on those
+# paths sized down where the extracted hold slack allows, and the touched
+# nets are routed again.
+if {[info exists hold_trim_ports]} {
+  source flow/lib/eco.tcl
+  source flow/lib/hold_trim.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/route_trim.spef
+  read_spef $build_dir/route_trim.spef
+  read_timing_after_tree
+  report_timing_summary route_before_trim
+  set wire_state [net_state]
+  global_route -start_incremental
+  trim_hold_cells $hold_trim_ports $hold_trim_cells $hold_trim_margin
+  global_route -end_incremental
+  route_touched_nets $wire_state trim
+}
 check_antennas -report_file $build_dir/reports/route_antenna.rpt
 
 save_stage route
