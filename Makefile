@@ -171,17 +171,29 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # top last, since it reads its partitions' runs), then the project's own
 # checks. It runs outside CI. Every step runs even when an earlier one
 # fails, so that one run lists every miss.
+# Both revisions are signed off, the base first, since the ECO bank starts
+# from the routed base bank. SIGNOFF_FLAGS=--release holds every run to the
+# release bars.
 SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+signoff_whole = signoff run signoff/$(1).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) final || touch $(BUILD)/signoff.failed
-	signoff run signoff/atcam_bank.toml -j $(SIGNOFF_WHOLE_JOBS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/atcam_rstore.toml -j $(SIGNOFF_WHOLE_JOBS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/atcam.toml -j $(SIGNOFF_WHOLE_JOBS) || touch $(BUILD)/signoff.failed
+	$(call signoff_whole,atcam_bank)
+	$(call signoff_whole,atcam_rstore)
+	$(call signoff_whole,atcam)
 	$(MAKE) -k check-floorplan check-vt check-scan check-selftest sim-xcheck flat-timing clock-report || touch $(BUILD)/signoff.failed
+	$(MAKE) eco-top equiv-eco || touch $(BUILD)/signoff.failed
+	$(call signoff_whole,atcam_bank_eco)
+	$(call signoff_whole,atcam_eco)
+	$(MAKE) -k check-eco check-eco-selftest flat-timing-eco clock-report-eco || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # LAYOUT STAGE CHECKS
 # Every level is built to its final routed database and judged there.

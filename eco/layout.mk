@@ -109,7 +109,13 @@ eco_top_gds_command = $(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_TOP)/final.
   --platform $(PLATFORM_DIR) --lefs "$(LAYOUT_LEFS_atcam)" --gds "$(eco_top_gds_blocks)" \
   --out $(ECO_TOP)/final.gds > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; false; }
 
-.PHONY: eco-top
+# The rule store is the same in both revisions. Its layout is copied into
+# the ECO build, beside the ECO bank, for the hand-off rules.
+ECO_RSTORE := $(ECO_BUILD)/atcam_rstore
+ECO_RSTORE_FILES := final.def final.gds final.v final.spef atcam_rstore.lef \
+  atcam_rstore_slow.lib atcam_rstore_typical.lib atcam_rstore_fast.lib
+
+.PHONY: eco-top check-eco-rstore
 eco-top: eco-layout final-atcam
 	cmp $(BASE_BANK)/atcam_bank.lef $(ECO_BANK)/atcam_bank.lef
 	mkdir -p $(ECO_TOP)
@@ -117,4 +123,36 @@ eco-top: eco-layout final-atcam
 	  cp $(BUILD)/atcam/$$file $(ECO_TOP)/$$file; \
 	done
 	sha256sum $(ECO_TOP)/final.def | cut -c1-64 > $(ECO_TOP)/final.def.sha256
+	mkdir -p $(ECO_RSTORE)/views
+	cp $(BUILD)/atcam_rstore/views/* $(ECO_RSTORE)/views/
+	cp $(addprefix $(BUILD)/atcam_rstore/,$(ECO_RSTORE_FILES)) $(ECO_RSTORE)/
 	$(call stage,$(ECO_TOP)/final.gds,$(ECO_TOP)/final.def.sha256 scripts/merge_gds.py $(addsuffix .sha256,$(eco_top_gds_blocks)),,$(eco_top_gds_command))
+
+# TIMING ACROSS THE ECO HIERARCHY
+# The base rules, with the ECO bank's netlist and extraction in place of the
+# base bank's, in a folder of their own.
+ECO_XTIMING := XTIMING_DIR=$(ECO_BUILD)/flat FLAT_NETLIST_atcam_bank=$(ECO_BANK)/final.v \
+  FLAT_SPEF_atcam_bank=$(ECO_BANK)/final.spef FLAT_NETLIST_atcam=$(ECO_TOP)/final.v \
+  FLAT_SPEF_atcam=$(ECO_TOP)/final.spef
+
+.PHONY: flat-timing-eco clock-report-eco
+flat-timing-eco clock-report-eco: %-eco: eco-top
+	$(MAKE) --no-print-directory $(ECO_XTIMING) $*
+
+# RULE STORE IN BOTH REVISIONS
+# The patches leave every rule store source as it is, so its synthesis and
+# layout are those of the base. The hashes of its GDS and DEF are printed
+# for the run record.
+ECO_RSTORE_RTL := $(filter rtl/atcam_rstore% rtl/atcam_ram_256x128.sv rtl/atcam_clock_gate.sv,$(RTL_FILES))
+
+check-eco-rstore: eco-src
+	@failed=0; \
+	for file in $(ECO_RSTORE_RTL); do \
+	  cmp -s $$file $(ECO_SRC)/$$file || { echo "FAIL $$file differs in the ECO sources"; failed=1; }; \
+	done; \
+	for file in final.gds final.def; do \
+	  cmp -s $(BUILD)/atcam_rstore/$$file $(ECO_RSTORE)/$$file || { echo "FAIL $$file differs in the ECO build"; failed=1; }; \
+	  echo "$$(sha256sum $(BUILD)/atcam_rstore/$$file | cut -c1-64) $$file (base and ECO)"; \
+	done; \
+	[ $$failed = 0 ] && echo "the rule store is the same in both revisions ($(words $(ECO_RSTORE_RTL)) sources)"; \
+	exit $$failed
