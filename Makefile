@@ -234,3 +234,4 @@ ci:
 	$(MAKE) check-stage
 	$(MAKE) check-stage-selftest
 	$(MAKE) equiv EQUIV_STAGE=final
+	$(MAKE) eco-layout equiv-eco check-eco check-eco-selftest
