@@ -11,7 +11,7 @@ atcam,hold_slack_ns,0.010311
 atcam,max_delays_ns,0.709
 atcam,period_ns,0.709
 atcam,power_mw,914.516
-atcam,setup_slack_ns,0.022511
+atcam,setup_slack_ns,0.045027
 atcam,synth_cells,9202
 atcam,timed_endpoints,19899
 atcam,wire_length_um,600844

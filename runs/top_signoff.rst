@@ -231,6 +231,73 @@ which cost about 300 ps at SS. The miss is listed in ``signoff/pending``.
 The clock report, the scan shift simulation of all 16 chains, the SLVT
 (22.3% at the top) and floorplan checks pass.
 
+Seventh run: delay cells sized to the routed clock
+==================================================
+
+The flat miss came from hold repair, not from the key path itself. At the
+global route, where the top's last hold repair ran, K0's registers were
+estimated at 349.9 ps at FF against 326.7 ps for the flow's reference
+register, and the routed tree clocks them at 300.4 ps against 291.9 ps.
+Repair therefore padded each key input for a hold requirement that the
+routed tree does not have. The three delay cells on ``key_data[17]`` gave
++64.2 ps of hold at FF with the router's extraction and cost 297 ps at SS.
+
+The route stage now extracts the routed top, swaps each delay cell on the
+key inputs for the smallest one that keeps 25 ps of hold (and only where
+setup gains), and routes the touched nets again. The route log reads:
+
+.. code-block:: text
+
+   hold trim: hold20687 HB4xp67_ASAP7_75t_R to HB1xp67_ASAP7_75t_R, ...
+   hold trim: 197 of 616 delay cells swapped
+   [INFO DRT-0199]   Number of violations = 0.
+
+The partitions and the top's tree are unchanged (the partitions' DEFs are
+byte-identical, and the clock report gives the same insertion delays). On
+the layout of commit ``dd77911``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth run
+     - Seventh run
+   * - Router setup slack (ps)
+     - +12.3
+     - +25.4
+   * - Sign-off setup slack (ps)
+     - +22.5
+     - +45.0
+   * - Sign-off hold slack (ps)
+     - +10.3
+     - +10.3
+   * - Flat setup slack at SS (ps)
+     - -1.0
+     - +19.7
+   * - Flat hold slack at FF (ps)
+     - +8.2
+     - +8.2
+   * - Static drop
+     - 1.25%
+     - 1.25%
+   * - Top's cell area (um2)
+     - 3,227.1
+     - 3,222.4
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 474 s
+   PASS  ir           2 of 2 items passed, 944 s
+   PASS  drc          3 of 3 items passed, 1922 s
+   FAIL  record       17 of 18 items passed, 0 s
+         fail setup_slack_ns: 0.045027, recorded as 0.022511 (within 0.0142)
+   SIGNOFF FAIL atcam (not signed off): 29 passed; failed: record
+
+Every check passes. The record fails because setup moved by more than 2%
+of the period, so the slack figures were recorded again with
+``--only slack --record``. Flat timing and the clock report pass with an
+empty pending list.
+
 Own checks on the same layout
 =============================
 
