@@ -12,13 +12,13 @@ each figure's source. The ports, registers and ordering rules are those of
 the interface document, and the design itself is in the design plan.
 
 Every figure below was measured on the layouts of the last sign-off runs:
-the top's sixth run (run record Top level sign-off, section Sixth run),
+the top's seventh run (run record Top level sign-off, section Seventh run),
 the bank's fourth run (run record Bank sign-off runs, section Fourth run)
 and the rule store's run on its 340 x 116 um outline (run record Rule store
 sign-off runs, section Outline at 64%). The hand-off views are built from
-the same databases. The top's sixth run did not pass. Its only failure
-was a pending row that nothing failed any more, which has since been
-removed, and no whole run of the top has been made after it.
+the same databases. The top's seventh run passed every check except the
+record of its figures, since its setup slack had moved, and the figures
+were recorded again after it.
 
 Outline and pins
 ================
@@ -143,16 +143,15 @@ In ``func`` every ``scan_out`` pin is an AND of its chain's end with
 
 The reference at the top's port registers was 498.4 ps at SS, 372.7 ps at
 TT and 301.3 ps at FF after the ``clk`` pin (sign-off's report of the top's
-sixth run). The budgets hold as written when the chip's tree clocks the
+seventh run). The budgets hold as written when the chip's tree clocks the
 neighbouring registers at that arrival, that is, balanced to the block's
 insertion delay rather than to the ``clk`` pin.
 
 Timed flat across the whole hierarchy, against the hierarchy's mean arrival
-rather than the top's port registers, the key input into K0 misses by
-1.0 ps at SS (``key_data[17]``). The top's own run reads +22.5 ps there. The
-miss is listed as pending with its cause, delay cells that hold repair put
-on the key inputs for K0's late clock at FF (run record Top level sign-off,
-section Sixth run).
+rather than the top's port registers, the key inputs into K0 keep +19.7 ps
+of setup at SS, against +45.0 ps in the top's own run (run record Top level
+sign-off, section Seventh run). The gap is the later reference, since the
+partitions' registers are clocked after the top's port registers.
 
 Clock insertion delay
 =====================
@@ -383,7 +382,8 @@ Threshold voltage mix
 Cells are RVT by default, with LVT and SLVT on critical paths, and SLVT
 stays at or below 28% of the logic cells at each level. The shares below
 are those of ``make check-vt`` on the routed layouts above (taps, fill and
-macros not counted). The top's agrees with its sixth run record.
+macros not counted). The trim of the delay cells after routing swaps RVT cells
+for RVT cells, so the counts are those of the sixth and seventh runs alike.
 
 .. list-table::
    :header-rows: 1

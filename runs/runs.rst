@@ -272,3 +272,23 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      -
      - ``eco_bank.rst``
+   * - top, delay cells trimmed after routing
+     - ``atcam``
+     - final (router)
+     - +25.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, sign-off 7
+     - ``atcam``
+     - sign-off (record only)
+     - +45.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,222
+     - ``top_signoff.rst``

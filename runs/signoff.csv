@@ -28,6 +28,19 @@ atcam_bank,setup_slack_ns,0.026224
 atcam_bank,synth_cells,38489
 atcam_bank,timed_endpoints,61009
 atcam_bank,wire_length_um,467882
+atcam_bank-eco,bench_bank_latency_cycles,8
+atcam_bank-eco,cell_area_um2,8847
+atcam_bank-eco,core_area_um2,22285.1
+atcam_bank-eco,die_area_um2,22960
+atcam_bank-eco,excepted_endpoints,0
+atcam_bank-eco,exceptions,3
+atcam_bank-eco,hold_slack_ns,0.007163
+atcam_bank-eco,period_ns,0.709
+atcam_bank-eco,power_mw,191.621
+atcam_bank-eco,setup_slack_ns,0.026206
+atcam_bank-eco,synth_cells,38538
+atcam_bank-eco,timed_endpoints,61013
+atcam_bank-eco,wire_length_um,468930
 atcam_rstore,bench_latency_cycles,13
 atcam_rstore,bench_rehash_cycles,565
 atcam_rstore,bench_search_rate_pct,100
