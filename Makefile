@@ -169,10 +169,10 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # SIGN-OFF
 # Every level to GDS, the whole sign-off of each level one at a time (the
 # top last, since it reads its partitions' runs), then the project's own
-# checks. It runs outside CI. Every step runs even when an earlier one
-# fails, so that one run lists every miss.
-# Both revisions are signed off, the base first, since the ECO bank starts
-# from the routed base bank. SIGNOFF_FLAGS=--release holds every run to the
+# checks and the hand-off views, first for the base revision and then for
+# the ECO revision, whose bank starts from the routed base bank. It runs
+# outside CI. Every step runs even when an earlier one fails, so that one
+# run lists every miss. SIGNOFF_FLAGS=--release holds each run to the
 # release bars.
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -186,10 +186,12 @@ signoff:
 	$(call signoff_whole,atcam_rstore)
 	$(call signoff_whole,atcam)
 	$(MAKE) -k check-floorplan check-vt check-scan check-selftest sim-xcheck flat-timing clock-report || touch $(BUILD)/signoff.failed
+	$(MAKE) handoff HANDOFF_REVISION=base || touch $(BUILD)/signoff.failed
 	$(MAKE) eco-top equiv-eco || touch $(BUILD)/signoff.failed
 	$(call signoff_whole,atcam_bank_eco)
 	$(call signoff_whole,atcam_eco)
-	$(MAKE) -k check-eco check-eco-selftest flat-timing-eco clock-report-eco || touch $(BUILD)/signoff.failed
+	$(MAKE) -k check-eco check-eco-selftest check-eco-rstore flat-timing-eco clock-report-eco || touch $(BUILD)/signoff.failed
+	$(MAKE) handoff HANDOFF_REVISION=eco || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
 release:

@@ -15,6 +15,22 @@ atcam,setup_slack_ns,0.045027
 atcam,synth_cells,9202
 atcam,timed_endpoints,19899
 atcam,wire_length_um,600844
+atcam-eco,bench_latency_cycles,13
+atcam-eco,bench_rehash_cycles,565
+atcam-eco,bench_search_rate_pct,100
+atcam-eco,cell_area_um2,3222.4
+atcam-eco,core_area_um2,174421
+atcam-eco,die_area_um2,176958
+atcam-eco,excepted_endpoints,384
+atcam-eco,exceptions,25
+atcam-eco,hold_slack_ns,0.010311
+atcam-eco,max_delays_ns,0.709
+atcam-eco,period_ns,0.709
+atcam-eco,power_mw,914.111
+atcam-eco,setup_slack_ns,0.045027
+atcam-eco,synth_cells,9202
+atcam-eco,timed_endpoints,19899
+atcam-eco,wire_length_um,600839
 atcam_bank,bench_bank_latency_cycles,8
 atcam_bank,cell_area_um2,8843.95
 atcam_bank,core_area_um2,22285.1
