@@ -440,9 +440,15 @@ register read the same in both revisions, so software cannot tell them
 apart by VERSION.
 
 The ECO keeps the floorplan, macros, pins and clock tree, so the outline
-and pins are those of the base revision. Its insertion delay, static drop
-and timing models are not measured yet. Its views come from the same rules
-with ``HANDOFF_REVISION=eco`` once the ECO top is routed.
+and pins are those of the base revision, and the top's layout is the base
+top's with the ECO bank inside. Each bank gains one register on an
+existing clock leaf, so the clock report counts 62,346 registers, and the
+insertion delay equals the base's to a tenth of a picosecond at every
+corner. The ECO top's whole sign-off run gives the base's slack (+45.0 ps
+setup, +10.3 ps hold), a static drop of 1.25% and 914.1 mW, and flat
+timing reads +18.1 ps of setup at SS (run record ECO on the bank, section
+Whole sign-off run of the ECO top). Its views come from the same rules
+with ``HANDOFF_REVISION=eco``.
 
 Hand-off views
 ==============

@@ -292,3 +292,23 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,222
      - ``top_signoff.rst``
+   * - bank ECO, sign-off 1
+     - ``atcam_bank``
+     - sign-off (PASS)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,847
+     - ``eco_bank.rst``
+   * - top ECO, sign-off 1
+     - ``atcam``
+     - sign-off (PASS)
+     - +45.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,222
+     - ``eco_bank.rst``
