@@ -19,49 +19,74 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-The design is **not signed off**. Every level is routed (from M2 up) and
-has GDS. The latest whole sign-off runs, one per level on the layouts of
-commit `4216020` (the same layouts at `3b757d8`), end in SIGNOFF PASS at the
-bank and the rule store. The top's sixth run passes every check, and its
-only failure was the pending row of the fifth run's V5 marker, which no
-longer fails and was removed; the partitions' abstracts now carry their own
-cuts near the edge. One own check misses: flat timing reads -1.0 ps of
-setup on the key input into K0 at SS, listed in `signoff/pending` with its
-cause. One `make signoff` from a fresh clone of commit `f0dd74e` gave
-SIGNOFF PASS at the bank (29 checks) and the rule store (29 checks); its top
-run had not ended when this was written, so no single run yet gives
-SIGNOFF PASS at every level.
+Release 1.0 is commit `cfc63dd`; the commits after it add only run records
+and documents. Both revisions are signed off at every level: one `make
+release` from a fresh clone of that commit, with an empty `build/`, built
+both revisions to GDS and ended in SIGNOFF PASS with the release bars at
+`atcam_bank`, `atcam_rstore` and `atcam` (base) and at `atcam_bank-eco` and
+`atcam-eco` (ECO), with every own check passing and `signoff/pending` empty
+(`runs/release.rst`). The run took 147 minutes, 21 of them for the layout of
+every level. CI (`make ci`, which includes the ECO stage and its
+equivalence) passed on a fresh clone in 49 minutes beside two sign-off runs.
 
-The ECO revision (stash reserve, `doc/spec.rst` section ECO revision) has
-its RTL patch, model, vectors and bench tests in `eco/`, its scripted
-change of the routed bank (`make eco-layout`: 49 cells added, 91 resized,
-5 moved, no router marker, insert loop +96.8 ps against +80.2 ps on the
-base, the router's extraction) and an ECO top built from the base top
-(`make eco-top`). The ECO's whole sign-off runs and the release are not done. The top's
-hand-off views build with `make handoff`, and the integration notes are in
-`doc/integration.rst`. The RTL is frozen (`doc/spec.rst`, section RTL
+The two revisions differ only in the bank's allocator:
+
+- The base revision places a rule that overflows its bucket in the bank's
+  stash while any stash slot is free.
+- The ECO revision keeps the last four stash slots for rules that fit no
+  bank's positions, so an overflow finishes with bank full (code 2) at a
+  stash count of 36 to 39 and raises the reselection trigger
+  (`doc/spec.rst` and `doc/interface.rst`, sections ECO revision). It was
+  made as a scripted change of the routed base bank (`make eco-layout`: 49
+  cells added, 91 resized, 5 moved, no router marker) with the floorplan,
+  macros, pins and clock tree frozen. The top and the rule store are the
+  same in both revisions (`make check-eco-rstore`).
+
+The hand-off views of each revision build with `make handoff
+HANDOFF_REVISION=base` or `eco`, and the integration notes are in
+`doc/integration.rst`, with the insert loop's slack at each level in
+`doc/insert_loop.rst`. The RTL is frozen (`doc/spec.rst`, section RTL
 freeze).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +22.5 ps (top); flat -1.0 ps (pending) | `runs/bank_signoff.rst`, `runs/rstore_signoff.rst`, `runs/top_signoff.rst` |
-| Hold at FF | met | sign-off hold slack +7.2 ps (bank), +9.1 ps (rule store), +10.3 ps (top); flat +8.2 ps | same runs |
-| Key-to-result latency | 18 cycles or less | 13 cycles | bench run `workload` |
-| Searches per key, migration included | 100% | 100% | bench run `workload` |
-| Full-bank rehash | 2,200 cycles or less | 565 cycles (upper bound) | bench run `workload` |
-| Insert loop setup slack, routed bank | 50 ps or more | +91.8 ps (sign-off's extraction), +80.2 ps (the router's); ECO bank +107.8 ps and +96.8 ps | `runs/bank_insert_loop.rst`, `runs/bank_signoff.rst`, `runs/eco_bank.rst` |
-| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 22.3% (top) | `make check-vt` on the final layouts |
-| Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.50% (rule store), 1.25% (top) | the three sign-off runs |
-| Starting utilization | bank 62%, rule store 64% | 62%, 63.8% (340 x 116 um) | `runs/floorplan.rst`, `runs/rstore_signoff.rst` |
-| Channels between partitions | 12 um or less | 10 um | `runs/floorplan.rst` |
-| Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | `runs/floorplan.rst` |
-| Cells | about 293,000 placed | about 247,000 placed: 53,813 per bank, 7,245 in the rule store, 25,203 of the top's own (the plan's estimate was high; nothing is padded) | `runs/sizing.rst`, `runs/runs.rst` |
+Figures are those of the release run unless a run record is named.
+
+| Target | Specification | Base | ECO | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +45.0 ps (top); flat +19.7 ps | +26.2 ps (bank), +45.0 ps (top); flat +18.1 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
+| Hold at FF | met | +7.2 ps (bank), +9.1 ps (rule store), +10.3 ps (top); flat +8.2 ps | +7.2 ps (bank), +10.3 ps (top); flat +8.2 ps | same runs |
+| Key-to-result latency | 18 cycles or less | 13 cycles | 13 cycles | sign-off bench |
+| Searches per key, migration included | 100% | 100% | 100% | sign-off bench |
+| Full-bank rehash | 2,200 cycles or less | 565 cycles (upper bound) | 565 cycles | sign-off bench |
+| Insert loop setup slack, routed bank | 50 ps or more | +91.8 ps (sign-off's extraction), +80.2 ps (the router's) | +107.8 ps, +96.8 ps | `doc/insert_loop.rst` |
+| ECO cells added or resized per bank | 400 or less each | | 49 added, 91 resized | `runs/eco_bank.rst` |
+| ECO instances moved | 3% or less | | 5 (0.01%) | `runs/eco_bank.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 22.3% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
+| Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.50% (rule store), 1.25% (top) | 1.15% (bank), 1.25% (top) | sign-off runs |
+| Starting utilization | bank 62%, rule store 64% | 62%, 63.8% (340 x 116 um) | same | `runs/floorplan.rst`, `runs/rstore_signoff.rst` |
+| Channels between partitions | 12 um or less | 10 um | same | `runs/floorplan.rst` |
+| Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | same | `runs/floorplan.rst` |
+| Cells | about 293,000 placed | about 247,000 placed: 53,813 per bank, 7,245 in the rule store, 25,203 of the top's own (the plan's estimate was high; nothing is padded) | about 247,000 | `runs/sizing.rst`, `runs/runs.rst` |
 
 Figures that rest on the SRAM macros' typical-only timing views are
-estimates. Flat timing (`make flat-timing`) reads every level's final
-netlist and extraction (`runs/top_signoff.rst`).
+estimates. Flat timing (`make flat-timing`, `make flat-timing-eco`) reads
+every level's final netlist and extraction.
+
+## Open items and known weaknesses
+
+- The bank bench's random run reaches no bank-full outcome in the
+  simulator, so that outcome is covered by the directed cases only.
+- The ECO bench case for a rehash that meets bank full does not see a
+  reserve that also blocks a rule that fits no bank.
+- The ECO's frozen exceptions for synthesized gates and repair buffers are
+  broad, and removed cells (23) have no goal of their own.
+- The hand-off Liberty models are nominal (the memories' derate is not in
+  them), and no shift-mode model is written.
+- The top's `clk` pin reaches 0.16 um past the top's outline.
+- Sign-off's DRC samples 364 of the top's 1,819 windows in each run.
+- CI's time with the ECO stages has only been measured beside two sign-off
+  runs (49 minutes), which is over the 40-minute aim.
 
 ## Building
 
@@ -74,7 +99,9 @@ is read where it lies (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make place` | synthesis, floorplan, scan and placement of every level |
 | `make final` | clock tree, routing, fill, final DEF and GDS of every level |
-| `make signoff` | every level to GDS, the whole sign-off of each level, and the project's own checks (outside CI) |
+| `make signoff` | both revisions to GDS, the whole sign-off of each level, the project's own checks and the hand-off views (outside CI) |
+| `make release` | the same with the release bars |
+| `make handoff` | the top's hand-off views of one revision (`HANDOFF_REVISION=base` or `eco`) |
 | `make equiv` | equivalence of each level's last layout netlist with the RTL |
 | `make sim-top sim-bank` | the testbenches in the simulator |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
