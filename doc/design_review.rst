@@ -13,8 +13,8 @@ All nine runs of the top testbench and the three of the bank testbench pass,
 in the simulator and in a Verilator build, and sign-off's lock, design and
 bench checks pass at every level. The four-state run
 (``make sim-xcheck``, the resets run of the top testbench and the alloc run of
-the bank testbench) passes as well. The cases marked pending wait for the
-clock tree and routing.
+the bank testbench) passes as well. The cases that needed the clock tree
+and routing are judged on the release 1.0 layouts (run record Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,8 @@ clock tree and routing.
      - serious
      - A grant register ends the loop, and the 50 ps are judged on the routed
        base database.
-     - routed loop slack (pending), +100.6 ps at placement
+     - routed loop slack, +91.8 ps on the base bank and +107.8 ps on the ECO
+       bank with sign-off's extraction at SS, passed
    * - B2
      - The stated latency of 14 cycles did not match the 13 edges of the
        stage table.
@@ -95,16 +96,16 @@ clock tree and routing.
      - 17 rule store macros in 320 um left 4 um pin channels for 534 pins
        each.
      - minor
-     - The rule store is 340 x 119 um with 6 um channels, and the west region
+     - The rule store is 340 x 116 um with 6 um channels, and the west region
        narrows to 20 um.
-     - the rule store's global route (pending)
+     - the rule store's routing and sign-off run, no router marker, passed
    * - B4
      - The whole insertion delay of O was summed into the 320 ps output
        budget.
      - not a fault
      - Sign-off counts the budgets from the mean clock arrival, so the
        insertion delay cancels. The constraints use that reference.
-     - sign-off clocks at the top (pending)
+     - sign-off's clocks check at the top, passed
    * - S1
      - Software sends an insert and a migration in one burst. The migration
        command arrives while the insert waits for its bank, is refused as busy
