@@ -104,11 +104,10 @@ figures. The make run ended with exit status 0.
 CI
 ==
 
-``.ci/run`` in a fresh clone of commit ``cd42c95``, with an empty home
-folder, passed in 49 minutes, including the ECO stage, its equivalence and
-its checks. It ran beside the ECO top's sign-off run and this release run,
-so its time is longer than alone (36 minutes before the ECO stages were
-added, beside one sign-off run).
+``.ci/run`` in a fresh clone of commit ``b58f048``, with an empty home
+folder, passed in 38 minutes on an otherwise idle machine, the ECO stage,
+its equivalence and its checks included. An earlier run on ``cd42c95``
+passed in 49 minutes beside two sign-off runs.
 
 Not checked
 ===========

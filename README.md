@@ -27,7 +27,8 @@ both revisions to GDS and ended in SIGNOFF PASS with the release bars at
 `atcam-eco` (ECO), with every own check passing and `signoff/pending` empty
 (`runs/release.rst`). The run took 147 minutes, 21 of them for the layout of
 every level. CI (`make ci`, which includes the ECO stage and its
-equivalence) passed on a fresh clone in 49 minutes beside two sign-off runs.
+equivalence) passed on a fresh clone of commit `b58f048` with an empty home
+folder in 38 minutes.
 
 The two revisions differ only in the bank's allocator:
 
@@ -85,8 +86,6 @@ every level's final netlist and extraction.
   them), and no shift-mode model is written.
 - The top's `clk` pin reaches 0.16 um past the top's outline.
 - Sign-off's DRC samples 364 of the top's 1,819 windows in each run.
-- CI's time with the ECO stages has only been measured beside two sign-off
-  runs (49 minutes), which is over the 40-minute aim.
 
 ## Building
 
