@@ -8,7 +8,7 @@ SIM_TB_FILES := $(wildcard tb/*.sv) $(wildcard tb/*.f) $(wildcard views/*.v) $(R
 
 # A run is a test name, with :SEED for a seeded one.
 SIM_TOP_RUNS := workload vectors migration abort ring resets commands random:1 random:2
-SIM_BANK_RUNS := alloc search random:1
+SIM_BANK_RUNS := alloc search random:1 crowd:1
 
 POPPY_OPTIONS := --timescale 1ns/1ps --cache $(SIM_BUILD)/poppy --threads 4 --build-threads 4
 VERILATOR_OPTIONS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
