@@ -27,7 +27,7 @@
     "files": ["tb/atcam_tb_pkg.sv", "tb/atcam_bank_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1"]
+    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1", "+test=crowd +seed=1"]
   },
   "spec": "doc/spec.rst",
   "model": "model/atcam_model.py",

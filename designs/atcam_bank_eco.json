@@ -27,7 +27,7 @@
     "files": ["build/eco/src/tb/atcam_tb_pkg.sv", "build/eco/src/tb/atcam_bank_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1", "+test=eco_five_free", "+test=eco_four_free", "+test=eco_nofit_reserved", "+test=eco_nofit_full", "+test=eco_back_to_back"]
+    "plusargs": ["+test=alloc", "+test=search", "+test=random +seed=1", "+test=eco_five_free", "+test=eco_four_free", "+test=eco_nofit_reserved", "+test=eco_nofit_full", "+test=eco_back_to_back", "+test=crowd +seed=1", "+test=eco_rehash_full"]
   },
   "spec": "doc/spec.rst",
   "model": "model/atcam_model.py",

@@ -42,11 +42,15 @@ equiv-eco: eco-src
 	$(eco_make) equiv-atcam_bank EQUIV_STAGE=synth EQUIV_DB=$(eco_db)
 
 # BENCHES
-# The base benches and runs, started in the patched copy.
+# The base benches and runs, with the ECO cases on the bank, started in the
+# patched copy.
 ECO_SIM := $(abspath $(ECO_BUILD))/tb
 
+ECO_SIM_BANK_RUNS := $(SIM_BANK_RUNS) eco_five_free eco_four_free eco_nofit_reserved eco_nofit_full \
+  eco_back_to_back eco_rehash_full
+
 sim-eco-bank: eco-src
-	$(call sim_runs,$(ECO_SIM)/bank,$(SIM_BANK_RUNS),$(call sim_copy_command,$(ECO_SRC),tb/atcam_bank_tb.f,atcam_bank_tb,$(ECO_SIM)/cache))
+	$(call sim_runs,$(ECO_SIM)/bank,$(ECO_SIM_BANK_RUNS),$(call sim_copy_command,$(ECO_SRC),tb/atcam_bank_tb.f,atcam_bank_tb,$(ECO_SIM)/cache))
 
 sim-eco-top: eco-src
 	$(call sim_runs,$(ECO_SIM)/top,$(SIM_TOP_RUNS),$(call sim_copy_command,$(ECO_SRC),tb/atcam_tb.f,atcam_tb,$(ECO_SIM)/cache))

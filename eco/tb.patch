@@ -1,7 +1,47 @@
 diff -ruN a/tb/atcam_bank_tb.sv b/tb/atcam_bank_tb.sv
 --- a/tb/atcam_bank_tb.sv
 +++ b/tb/atcam_bank_tb.sv
-@@ -609,8 +609,8 @@
+@@ -99,7 +99,7 @@
+   longint fulls_seen;
+ 
+   // outcome of each insert, counted at its response
+-  typedef enum int {OUT_WAY, OUT_STASH, OUT_FULL_FIT, OUT_FULL_LOOSE, OUTCOMES} outcome_t;
++  typedef enum int {OUT_WAY, OUT_STASH, OUT_RESERVE, OUT_FULL_FIT, OUT_FULL_LOOSE, OUTCOMES} outcome_t;
+   int pending_outcome [$];
+   longint outcome_count [OUTCOMES];
+   bit outcome_aimed [OUTCOMES];
+@@ -140,16 +140,19 @@
+   endfunction
+ 
+   // OUTCOMES
+-  function automatic int outcome_of(bit full, bit stash, bit fits);
++  function automatic int outcome_of(bit full, bit stash, int slot, bit fits);
+     if (full)
+       return fits ? OUT_FULL_FIT : OUT_FULL_LOOSE;
+-    return stash ? OUT_STASH : OUT_WAY;
++    if (stash)
++      return slot >= RESERVE_START ? OUT_RESERVE : OUT_STASH;
++    return OUT_WAY;
+   endfunction
+ 
+   function automatic string outcome_name(int outcome);
+     case (outcome)
+       OUT_WAY: return "way";
+       OUT_STASH: return "stash slot";
++      OUT_RESERVE: return "reserved slot";
+       OUT_FULL_FIT: return "bank-full with its bucket full";
+       OUT_FULL_LOOSE: return "bank-full with no fit";
+       default: return "unknown";
+@@ -377,7 +380,7 @@
+       ins_id <= request_id[0];
+       fits = rule_fits(request_mask[0], model.positions);
+       model.insert(request_value[0], request_mask[0], request_id[0], cycle, full, stash, stash_slot, index);
+-      pending_outcome.push_back(outcome_of(full, stash, fits));
++      pending_outcome.push_back(outcome_of(full, stash, stash_slot, fits));
+       if (full)
+         issued_full++;
+       else if (stash)
+@@ -651,8 +654,8 @@
      for (int n = 0; n < STASH_ENTRIES + 2; n++)
        request(steer_value(rng.bits128(), model.positions, 7'd3), rng.sparse_mask(need, 1), 16'(200 + n));
      check_status();
@@ -12,8 +52,8 @@ diff -ruN a/tb/atcam_bank_tb.sv b/tb/atcam_bank_tb.sv
  
      // clear, then the same bucket again from way 0
      quiet_clear();
-@@ -723,6 +723,107 @@
-     check_status();
+@@ -822,6 +825,154 @@
+     end
    endtask
  
 +  // STASH RESERVE
@@ -117,18 +157,66 @@ diff -ruN a/tb/atcam_bank_tb.sv b/tb/atcam_bank_tb.sv
 +    probe_rules();
 +  endtask
 +
++  // A rehash stream meets the reserve. The overflow at a stash count of 36 is
++  // refused, and the next five rules, sent before its response is back, fit
++  // no position: four take the reserved slots and the fifth is refused.
++  // Sending stops two or eight cycles after the response, the south band's
++  // round trip for spare banks 3 and 0.
++  task automatic test_eco_rehash_full();
++    longint fulls_before;
++    longint reserved_before;
++    longint loose_before;
++    int dropped_before;
++    int in_flight;
++    for (int band = 2; band <= 8; band += 6) begin
++      quiet_clear();
++      reserve_id = 1000;
++      fulls_before = fulls_seen;
++      reserved_before = outcome_count[OUT_RESERVE];
++      loose_before = outcome_count[OUT_FULL_LOOSE];
++      dropped_before = stream_dropped;
++      stream_band = band;
++      in_flight = 4 + band;
++      for (int w = 0; w < 4; w++)
++        overflow_rule();
++      for (int n = 0; n < RESERVE_START; n++)
++        if (rng.below(2) == 0)
++          overflow_rule();
++        else
++          loose_rule();
++      overflow_rule();
++      for (int n = 0; n < STASH_RESERVE + 1; n++)
++        loose_rule();
++      for (int n = STASH_RESERVE + 1; n < in_flight; n++)
++        request(steer_value(rng.bits128(), model.positions, CROWDED + 7'(n)), need_mask(model.positions),
++                16'(2000 + n));
++      for (int n = 0; n < 4; n++)
++        loose_rule();
++      expect_reserve(STASH_ENTRIES, int'(fulls_before) + 2);
++      if (outcome_count[OUT_RESERVE] - reserved_before != STASH_RESERVE
++          || outcome_count[OUT_FULL_LOOSE] - loose_before != 1 || stream_dropped - dropped_before != 4)
++        fail($sformatf("band %0d: %0d reserved slots, %0d rules with no fit refused, %0d not sent, expected %0d, 1 and 4",
++                       band, outcome_count[OUT_RESERVE] - reserved_before, outcome_count[OUT_FULL_LOOSE] - loose_before,
++                       stream_dropped - dropped_before, STASH_RESERVE));
++      stream_band = -1;
++      stream_stop = NEVER;
++      probe_rules();
++    end
++  endtask
++
    // MAIN
    initial begin
      errors = 0;
-@@ -776,6 +877,11 @@
-       "alloc": test_alloc();
+@@ -883,6 +1034,12 @@
        "search": test_search();
        "random": test_random();
+       "crowd": test_crowd();
 +      "eco_five_free": test_eco_five_free();
 +      "eco_four_free": test_eco_four_free();
 +      "eco_nofit_reserved": test_eco_nofit_reserved();
 +      "eco_nofit_full": test_eco_nofit_full();
 +      "eco_back_to_back": test_eco_back_to_back();
++      "eco_rehash_full": test_eco_rehash_full();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -346,7 +434,7 @@ diff -ruN a/tb/atcam_tb_pkg.sv b/tb/atcam_tb_pkg.sv
    localparam int NO_HIT = 'h10000;
    localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
  
-@@ -137,7 +139,8 @@
+@@ -141,7 +143,8 @@
      endfunction
  
      // Place one rule: lowest free way of its bucket if it fits, else lowest
@@ -356,7 +444,7 @@ diff -ruN a/tb/atcam_tb_pkg.sv b/tb/atcam_tb_pkg.sv
      function void insert(logic [127:0] value, logic [127:0] mask, logic [15:0] id, longint added,
                           output bit full, output bit stash, output int slot, output logic [6:0] index);
        full = 0;
-@@ -158,6 +161,11 @@
+@@ -162,6 +165,11 @@
              return;
            end
          end

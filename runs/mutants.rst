@@ -134,3 +134,135 @@ Gate-level simulation of the longer migration run was not repeated, and
 the bank and rule store mutants checks were not run again. The read
 turnaround bounds rest on the RTL's own latency at 0.709 ns and 4.0 ns,
 and a change of either period or of the synchronizer depth moves them.
+
+Bank-full in random bank traffic
+================================
+
+The bank bench's random run never reached a bank-full response in the
+sign-off simulator, so that outcome and the ECO's reserved slots were
+covered by directed cases alone. We added a random run of crowded buckets
+to both revisions and an ECO case for a rehash that meets the reserve, and
+changed no RTL.
+
+- Crowd run (``test=crowd``, both revisions). Each of 16 rounds clears the
+  bank, sometimes writes random positions, and sends 52 to 83 inserts with
+  random masks and IDs into one to three buckets, a quarter or half of them
+  missing a position. A third of the rounds stop sending a few cycles after
+  the first bank-full response, as a rehash does. The run prints the count
+  of each insert outcome and fails, with its seed, when an outcome that it
+  aims at never occurs. In the ECO revision those outcomes include a
+  reserved slot and a bank-full response to a rule that fits no position,
+  which only a full reserve gives.
+- Rehash at the reserve (``test=eco_rehash_full``, ECO). A back-to-back
+  stream refuses an overflow at a stash count of 36. The next five rules fit
+  no position, so four take the reserved slots and the fifth gets bank-full.
+  The stream then stops, two and eight cycles after the response, which
+  stand for the south band's round trip to spare banks 3 and 0.
+- The random source drew the two words of a 128-bit value in one
+  concatenation, which the simulators evaluate in opposite orders, so a
+  seed gave another run in the day-to-day simulator than in sign-off's. It
+  now draws the low word first in a statement of its own, which keeps the
+  sign-off stimulus unchanged.
+
+Outcome counts of the crowd run at seed 1, the same in both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insert outcome
+     - Base
+     - ECO
+   * - way
+     - 143
+     - 333
+   * - stash slot (ECO: 0 to 35)
+     - 638
+     - 564
+   * - reserved slot
+     -
+     - 43
+   * - bank-full, bucket full
+     - 162
+     - 113
+   * - bank-full, no fit
+     - 105
+     - 50
+   * - not sent after a bank-full response
+     - 31
+     - 8
+
+The rehash case counted 8 reserved slots, 2 refused overflows, 2 refused
+rules with no fit and 8 inserts not sent, over its two streams. With the ECO
+bench on the base RTL both new runs fail, the crowd run at the first
+overflow that the ECO refuses.
+
+The aim check was seen to fail. With ``+crowd=0`` the same inserts spread
+over all buckets, and the crowd run ends in both revisions with:
+
+.. code-block:: text
+
+   MISMATCH at 2800.905 ns, cycle 3950: seed 1: no insert ended in bank-full with its bucket full
+
+We then ran lock, design, bench, coverage and mutants alone on
+``atcam_bank`` and on ``atcam_bank-eco``, on the same draw as the release
+run. Every check passed. No verdict changed: each drawn mutant was already
+caught, and 8 and 97 are still proved equivalent. The new runs now catch
+many mutants first, 37 of 50 in the base by the crowd run, and 10 by the
+crowd run and 6 by the rehash case in the ECO revision.
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 69 s
+   PASS  mutants      2 of 2 items passed, 172 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base before
+     - Base after
+     - ECO before
+     - ECO after
+   * - All modules, caught of counted
+     - 30 of 30
+     - 30 of 30
+     - 30 of 30
+     - 30 of 30
+   * - Control logic, caught of counted
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - Lines covered
+     - 223 of 223
+     - 223 of 223
+     - 225 of 225
+     - 225 of 225
+   * - Branches covered
+     - 33 of 33
+     - 33 of 33
+     - 33 of 33
+     - 33 of 33
+   * - RTL simulation of all runs
+     - 0.10 s
+     - 0.20 s
+     - 0.20 s
+     - 0.22 s
+
+The code block shows the ECO run's lines. The "before" figures are those
+of the release run.
+
+Gate-level simulation (the gatesim check alone) passed every run on the
+synthesized and final netlists of both revisions, from three random starts
+and from all ones, including the crowd run and the rehash case on the ECO
+bank's netlists:
+
+.. code-block:: text
+
+   PASS  gatesim      8 of 8 items passed, 257 s     (atcam_bank)
+   PASS  gatesim      20 of 20 items passed, 261 s   (atcam_bank-eco)
+
+The top bench's rehash case was not changed. On an abort the top clears the
+spare, so the top bench cannot see which outcome each rule in flight got,
+and the bank bench checks that instead.

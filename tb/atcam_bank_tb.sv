@@ -98,6 +98,18 @@ module atcam_bank_tb;
   longint acks_seen;
   longint fulls_seen;
 
+  // outcome of each insert, counted at its response
+  typedef enum int {OUT_WAY, OUT_STASH, OUT_FULL_FIT, OUT_FULL_LOOSE, OUTCOMES} outcome_t;
+  int pending_outcome [$];
+  longint outcome_count [OUTCOMES];
+  bit outcome_aimed [OUTCOMES];
+
+  // A stream stops sending a few cycles after its first bank-full response,
+  // as a rehash does: band is the round trip beyond the bank's own, -1 for none.
+  int stream_band;
+  longint stream_stop;
+  int stream_dropped;
+
   // position writes waiting to go out
   int config_addr [$];
   int config_data [$];
@@ -125,6 +137,23 @@ module atcam_bank_tb;
     errors++;
     if (errors <= 40)
       $display("MISMATCH at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // OUTCOMES
+  function automatic int outcome_of(bit full, bit stash, bit fits);
+    if (full)
+      return fits ? OUT_FULL_FIT : OUT_FULL_LOOSE;
+    return stash ? OUT_STASH : OUT_WAY;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OUT_WAY: return "way";
+      OUT_STASH: return "stash slot";
+      OUT_FULL_FIT: return "bank-full with its bucket full";
+      OUT_FULL_LOOSE: return "bank-full with no fit";
+      default: return "unknown";
+    endcase
   endfunction
 
   // CLOCK
@@ -200,6 +229,7 @@ module atcam_bank_tb;
       fail($sformatf("ack after %0d cycles, first insert took %0d", latency, ack_latency));
     end
     acks_seen++;
+    outcome_count[pending_outcome[0]]++;
     if (pending_full[0])
       acked_full++;
     else if (pending_stash[0])
@@ -210,6 +240,8 @@ module atcam_bank_tb;
       fail($sformatf("ack_full %b, expected %b (insert of cycle %0d)", ack_full, pending_full[0], pending_cycle[0]));
     if (pending_full[0]) begin
       fulls_seen++;
+      if (stream_band >= 0 && stream_stop == NEVER)
+        stream_stop = cycle + longint'(stream_band) - 1;
       if (ack_slot !== 6'd0)
         fail($sformatf("ack_slot %0d on bank-full, expected 0", ack_slot));
     end else begin
@@ -224,6 +256,7 @@ module atcam_bank_tb;
     void'(pending_stash.pop_front());
     void'(pending_slot.pop_front());
     void'(pending_index.pop_front());
+    void'(pending_outcome.pop_front());
   endfunction
 
   // STATUS CHECK
@@ -282,6 +315,7 @@ module atcam_bank_tb;
     int pick;
     bit full;
     bit stash;
+    bit fits;
     int stash_slot;
     logic [6:0] index;
     logic [127:0] key;
@@ -330,12 +364,20 @@ module atcam_bank_tb;
 
     // insert
     ins_valid <= 0;
+    if (request_value.size() > 0 && cycle > stream_stop) begin
+      stream_dropped += request_value.size();
+      request_value.delete();
+      request_mask.delete();
+      request_id.delete();
+    end
     if (request_value.size() > 0 && !in_reset) begin
       ins_valid <= 1;
       ins_value <= request_value[0];
       ins_mask <= request_mask[0];
       ins_id <= request_id[0];
+      fits = rule_fits(request_mask[0], model.positions);
       model.insert(request_value[0], request_mask[0], request_id[0], cycle, full, stash, stash_slot, index);
+      pending_outcome.push_back(outcome_of(full, stash, fits));
       if (full)
         issued_full++;
       else if (stash)
@@ -723,6 +765,63 @@ module atcam_bank_tb;
     check_status();
   endtask
 
+  // Random inserts into one to three buckets, more than their ways and the
+  // stash hold, with searches throughout. A third of the rounds stop sending
+  // after the first bank-full response, as a rehash into a spare bank does.
+  // +crowd=0 spreads the same inserts over every bucket instead.
+  task automatic test_crowd();
+    positions_t positions;
+    logic [127:0] need;
+    logic [127:0] value;
+    logic [127:0] mask;
+    logic [6:0] buckets [3];
+    int crowding;
+    int crowd;
+    int loose_share;
+    int count;
+    if (!$value$plusargs("crowd=%d", crowding))
+      crowding = 1;
+    foreach (outcome_aimed[o])
+      outcome_aimed[o] = 1;
+    for (int round = 0; round < 16; round++) begin
+      quiet_clear();
+      if (rng.below(3) == 0) begin
+        for (int i = 0; i < 14; i++)
+          positions[i] = 7'(rng.below(128));
+        quiet_positions(positions);
+      end
+      need = need_mask(model.positions);
+      crowd = 1 + int'(rng.below(3));
+      foreach (buckets[b])
+        buckets[b] = 7'(rng.below(128));
+      loose_share = 1 + int'(rng.below(2));
+      count = 4 * crowd + STASH_ENTRIES + 8 + int'(rng.below(24));
+      if (rng.below(3) == 0)
+        stream_band = 2 * (1 + int'(rng.below(4)));
+
+      // Requests are queued on falling edges, so that the gaps and the stop
+      // after a bank-full response do not depend on the order in which the
+      // simulator runs processes at the rising edge.
+      @(negedge clk);
+      for (int n = 0; n < count; n++) begin
+        value = rng.bits128();
+        if (crowding != 0)
+          value = steer_value(value, model.positions, buckets[rng.below(crowd)]);
+        mask = rng.sparse_mask(need, 1 + int'(rng.below(3)));
+        if (rng.below(4) < loose_share)
+          mask[model.positions[rng.below(14)]] = 0;
+        request(value, mask, 16'(rng.below(65535)));
+        if (rng.below(4) == 0)
+          repeat (int'(rng.below(6)))
+            @(negedge clk);
+      end
+      check_status();
+      stream_band = -1;
+      stream_stop = NEVER;
+      probe_rules();
+    end
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -737,6 +836,13 @@ module atcam_bank_tb;
     ack_latency = -1;
     acks_seen = 0;
     fulls_seen = 0;
+    foreach (outcome_count[o]) begin
+      outcome_count[o] = 0;
+      outcome_aimed[o] = 0;
+    end
+    stream_band = -1;
+    stream_stop = NEVER;
+    stream_dropped = 0;
     clear_request = 0;
     reverse_writes = 0;
     reset_hold = 0;
@@ -776,6 +882,7 @@ module atcam_bank_tb;
       "alloc": test_alloc();
       "search": test_search();
       "random": test_random();
+      "crowd": test_crowd();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -788,6 +895,13 @@ module atcam_bank_tb;
       fail("no search result seen");
     $display("searches %0d, results %0d, hits %0d, acks %0d, bank-full %0d", keys_sent, results_seen, hits_seen,
              acks_seen, fulls_seen);
+    foreach (outcome_count[o])
+      $display("inserts ending in %s: %0d", outcome_name(o), outcome_count[o]);
+    if (stream_dropped > 0)
+      $display("inserts not sent after a bank-full response: %0d", stream_dropped);
+    foreach (outcome_aimed[o])
+      if (outcome_aimed[o] && outcome_count[o] == 0)
+        fail($sformatf("seed %0d: no insert ended in %s", seed, outcome_name(o)));
     if (errors > 0) begin
       $error("%0d mismatches", errors);
       $display("BENCH FAIL %s", test_name);

@@ -69,8 +69,12 @@ package atcam_tb_pkg;
       return int'(next64() % longint'(limit));
     endfunction
 
+    // The low word is drawn first, in a statement of its own, because
+    // simulators call the two draws of one concatenation in either order.
     function logic [127:0] bits128();
-      return {next64(), next64()};
+      logic [63:0] low;
+      low = next64();
+      return {next64(), low};
     endfunction
 
     // Mask with every care bit of 'need' and about one bit in 2**shift of the rest.
