@@ -190,7 +190,7 @@ signoff:
 	$(MAKE) eco-top equiv-eco || touch $(BUILD)/signoff.failed
 	$(call signoff_whole,atcam_bank_eco)
 	$(call signoff_whole,atcam_eco)
-	$(MAKE) -k check-eco check-eco-selftest check-eco-rstore flat-timing-eco clock-report-eco || touch $(BUILD)/signoff.failed
+	$(MAKE) -k check-eco check-eco-frozen check-eco-selftest check-eco-rstore flat-timing-eco clock-report-eco || touch $(BUILD)/signoff.failed
 	$(MAKE) handoff HANDOFF_REVISION=eco || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
@@ -236,4 +236,4 @@ ci:
 	$(MAKE) check-stage
 	$(MAKE) check-stage-selftest
 	$(MAKE) equiv EQUIV_STAGE=final
-	$(MAKE) eco-layout equiv-eco check-eco check-eco-selftest
+	$(MAKE) eco-layout equiv-eco check-eco check-eco-frozen check-eco-selftest

@@ -14,7 +14,7 @@ FLOW_LIB := $(filter-out $(ECO_FLOW),$(FLOW_LIB))
 ECO_LIMIT_CELLS := 400
 ECO_LIMIT_MOVED_PCT := 3
 
-.PHONY: eco-edits eco-layout eco-views eco-loop eco-report check-eco check-eco-selftest
+.PHONY: eco-edits eco-layout eco-views eco-loop eco-report eco-frozen check-eco check-eco-frozen check-eco-selftest
 
 # EDIT LIST
 ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -70,6 +70,18 @@ eco_report = $(PYTHON_EXE) scripts/eco_report.py --base $(BASE_BANK) --eco $(1) 
 eco-report: eco-loop
 	$(call eco_report,$(ECO_BANK)) | tee $(ECO_BANK)/reports/eco_changes.rpt
 
+# FROZEN EXCEPT LIST
+# The ECO bank's sign-off excepts from the freeze only the base cells that
+# the ECO stage removes or moves and the cells that it adds to the clock
+# tree. eco-frozen writes that list from the current ECO layout, and
+# check-eco-frozen fails when the committed one differs.
+ECO_FROZEN_LIST := signoff/atcam_bank_eco.frozen.toml
+# $(1) list, $(2) --out or --check
+eco_frozen = $(PYTHON_EXE) scripts/eco_frozen.py --base $(BASE_BANK) --eco $(ECO_BANK) $(2) $(1)
+
+eco-frozen:
+	$(call eco_frozen,$(ECO_FROZEN_LIST),--out)
+
 # CHECKS
 # Every chain of the ECO bank flushes, and the router leaves no marker and
 # no negative slack.
@@ -79,9 +91,12 @@ check-eco:
 	$(CHECK_PYTHON) scripts/check_stage.py atcam_bank final --build $(ECO_BUILD) || failed=1; \
 	exit $$failed
 
+check-eco-frozen:
+	@$(call eco_frozen,$(ECO_FROZEN_LIST),--check)
+
 # Bad inputs that the ECO's own checks must reject: a layout netlist with
-# one gate of another function, and an ECO layout with every cell moved by
-# one site.
+# one gate of another function, an ECO layout with every cell moved by one
+# site, and a frozen except list with one name dropped.
 ECO_SELFTEST := $(ECO_BUILD)/selftest
 
 check-eco-selftest:
@@ -97,7 +112,12 @@ check-eco-selftest:
 	  echo "the ECO report passed a layout with every cell moved"; exit 1; \
 	fi
 	@tail -1 $(ECO_SELFTEST)/report.log
-	@echo "the ECO checks reject both bad cases"
+	@sed "0,/^  '/{/^  '/d}" $(ECO_FROZEN_LIST) > $(ECO_SELFTEST)/frozen_stale.toml
+	@if $(call eco_frozen,$(ECO_SELFTEST)/frozen_stale.toml,--check) > $(ECO_SELFTEST)/frozen.log 2>&1; then \
+	  echo "the frozen list check passed a list with a name dropped"; exit 1; \
+	fi
+	@tail -2 $(ECO_SELFTEST)/frozen.log
+	@echo "the ECO checks reject all three bad cases"
 
 # ECO TOP
 # The bank's pins, outline and abstract are frozen, so the ECO top is the

@@ -1,4 +1,4 @@
-include = "signoff/atcam_bank.limits.toml"
+include = ["signoff/atcam_bank.limits.toml", "signoff/atcam_bank_eco.frozen.toml"]
 name = "atcam_bank-eco"
 design = "designs/atcam_bank_eco.json"
 
@@ -13,17 +13,14 @@ gds = "$build/eco/atcam_bank/final.gds"
 
 # FROZEN BASE
 # The ECO is a scripted change of the routed base bank. Its outline, pins,
-# macros and clock tree stay as routed. Macros are held by the placement
-# check, from which the standard cells that the ECO may remove, resize or
-# move are excepted; the goals below bound those.
+# macros, clock tree and placement stay as routed. The included except list
+# names each base cell that the ECO stage removes or moves and each cell that
+# it adds to the clock tree, and check-eco-frozen holds it to the ECO build.
+# Cells added or resized in place change no frozen item. The goals below
+# bound all four counts.
 [frozen]
 start = "$build/atcam_bank/final.def"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = [
-  "u_allocator.stash_reserved*",   # the ECO's new register, a new sink on an existing clock leaf
-  "_*",                            # synthesized gates, swept when dead or moved when resized
-  "rebuffer*",                     # repair buffers of the base, swept or moved when resized
-]
 reason = "the reserved-slot ECO adds one register to the allocator's clock leaf and sweeps and resizes gates of the changed cones, within the goals on cells added, resized and moved"
 
 # ECO LIMITS

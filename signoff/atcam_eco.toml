@@ -11,6 +11,17 @@ synth = "$build/eco/atcam/synth.v"
 def = "$build/eco/atcam/final.def"
 gds = "$build/eco/atcam/final.gds"
 
+# FROZEN BASE
+# The ECO top is not placed or routed again, so nothing of the base top's
+# layout may differ. Its DEF is a copy of the base top's final DEF, which
+# sign-off refuses as a start, and sign-off's OpenROAD cannot read the
+# router's newer database. The start is therefore the base top's routed DEF,
+# to which the final stage adds only fill.
+[frozen]
+start = "$build/atcam/route.def"
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+reason = "the ECO top is the base top's routed layout with the ECO bank's views, whose abstract equals the base bank's"
+
 # MODES
 [[mode]]
 name = "func"
