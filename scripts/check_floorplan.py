@@ -71,6 +71,21 @@ def inside(inner, outer):
             and inner[2] <= outer[2] + EPSILON and inner[3] <= outer[3] + EPSILON)
 
 
+# DEF orientations as maps of a pin shape's corner about the pin's location.
+ORIENT = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def pin_box(pin):
+    x0, y0, x1, y1 = pin["rect"]
+    turn = ORIENT[pin["orient"] or "N"]
+    corners = [turn(x, y) for x, y in ((x0, y0), (x1, y1))]
+    return (pin["x"] + min(c[0] for c in corners), pin["y"] + min(c[1] for c in corners),
+            pin["x"] + max(c[0] for c in corners), pin["y"] + max(c[1] for c in corners))
+
+
 def pin_edge_of_macro(component, master):
     """Edge of the placed macro that its signal pins lie on."""
     centers = []
@@ -299,6 +314,18 @@ def main():
                    f"{len(ports) - len(wrong) - len(unplaced)} of {len(ports)} on {where}"
                    + (f"; elsewhere: {', '.join(wrong[:4])}" if wrong else "")
                    + (f"; unplaced: {', '.join(unplaced[:4])}" if unplaced else ""))
+
+    # PIN SHAPES
+    # A chip floorplan rejects a block whose pin reaches past its outline.
+    if targets.get("pins_inside_outline"):
+        outside = []
+        for port, pin in sorted(design.pins.items()):
+            if pin["x"] is not None and pin["rect"] is not None and not inside(pin_box(pin), die):
+                outside.append(port)
+        placed_pins = [p for p in design.pins.values() if p["x"] is not None and p["rect"] is not None]
+        report.add("pins inside outline", bool(placed_pins) and not outside,
+                   f"{len(placed_pins) - len(outside)} of {len(placed_pins)} inside"
+                   + (f"; past the outline: {', '.join(outside[:4])}" if outside else ""))
 
     # CHANNELS
     if "max_channel_um" in targets:

@@ -88,3 +88,11 @@ pins_on_edge bottom 0 $third {res_valid res_hit res_id*}
 pins_on_edge left 0 $die_height {ring_* rst_n ring_rst_n scan_*}
 set clock_x [on_track [expr {$die_width / 2.0}] 0.016 0.064]
 place_pin -pin_name clk -layer M7 -location [list $clock_x $die_height] -pin_size {0.032 0.32}
+
+# The pin is placed centred on the edge, so half of it lies outside the die.
+# It is moved down by its overhang, read from the placed shape, so that it
+# lies inside the outline and touches the north edge.
+set die_top [[[ord::get_db_block] getDieArea] yMax]
+set clock_top [[[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox] yMax]
+set overhang [ord::dbu_to_microns [expr {$clock_top - $die_top}]]
+place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - $overhang}]] -pin_size {0.032 0.32}

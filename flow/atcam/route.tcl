@@ -25,7 +25,15 @@ set repair_after_route 1
 # to 50 ps later at the fast corner than the routed tree does. The key
 # inputs into K0 then carried about 300 ps of delay cells at the slow
 # corner, and flat timing missed setup by 1 ps there. Once routed, their
-# delay cells are sized down to the smallest that keeps 25 ps of hold.
+# delay cells are sized down to the fastest cell that keeps 25 ps of hold,
+# a plain buffer where the margin allows.
 set hold_trim_ports {key_valid key_data[*]}
-set hold_trim_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_trim_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_trim_margin 25
+
+# Scan paths from the free branch into the gated one kept over 100 ps of
+# hold to spare at the fast corner once routed, while their delay cells cost
+# up to 23 ps of setup in the functional mode, whose case analysis does not
+# stop the timing check at the scan input. The delay cells on every path
+# into an endpoint with less than 50 ps of setup slack are sized down too.
+set hold_trim_setup_below 50

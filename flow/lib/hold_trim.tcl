@@ -1,9 +1,12 @@
 # HOLD CELL TRIM
 # Hold repair runs on estimated wires, which at the top put the clock of the
-# gated input registers up to 50 ps late at the fast corner. Once routed and
-# extracted, delay cells on the named input paths that hold no longer needs
-# are swapped for the smallest delay cell that keeps the hold margin, which
-# gives their setup slack back at the slow corner.
+# gated input registers up to 50 ps late at the fast corner, and left some
+# scan paths between the gated and the free branches with over 100 ps of
+# hold to spare. Once routed and extracted, delay cells on the named input
+# paths, and on the paths into endpoints short of setup, that hold no longer
+# needs are swapped for the first cell of the level's list, fastest first,
+# that keeps the hold margin, which gives their setup slack back at the slow
+# corner.
 
 proc hold_slack {inst} {
   set worst 1e30
@@ -39,12 +42,31 @@ proc hold_cells_from {ports} {
   return [lsort -unique $cells]
 }
 
-# Each cell takes the first master in the list, smallest first, that keeps
-# its hold slack at the margin and does not cost setup. Returns the names of
-# the cells that were swapped.
-proc trim_hold_cells {ports masters margin} {
+# Delay cells in the fan-in of the endpoints whose setup slack lies below
+# the limit (ps) in any scene.
+proc hold_cells_to_short_endpoints {limit} {
+  set cells {}
+  set ends [find_timing_paths -path_delay max -slack_max $limit \
+    -group_path_count 10000 -endpoint_path_count 1]
+  foreach end $ends {
+    foreach cell [get_fanin -to [$end pin] -only_cells] {
+      set master [get_property $cell liberty_cell]
+      if {$master ne "NULL" && [string match HB* [get_property $master name]]} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+  }
+  puts "hold trim: [llength $ends] endpoints below $limit ps of setup slack"
+  return [lsort -unique $cells]
+}
+
+# Each cell takes the first master in the list, fastest first, that keeps
+# its hold slack at the margin and does not cost setup. A wider master
+# overlaps its neighbours until the swapped cells are legalized. Returns the
+# names of the cells that were swapped.
+proc trim_hold_cells {names masters margin} {
   set swapped {}
-  foreach name [hold_cells_from $ports] {
+  foreach name $names {
     set cell [get_cells $name]
     set original [get_property [get_property $cell liberty_cell] name]
     set hold_before [hold_slack $cell]
@@ -65,6 +87,6 @@ proc trim_hold_cells {ports masters margin} {
       replace_cell $cell [lindex [get_lib_cells */$original] 0]
     }
   }
-  puts "hold trim: [llength $swapped] of [llength [hold_cells_from $ports]] delay cells swapped"
+  puts "hold trim: [llength $swapped] of [llength $names] delay cells swapped"
   return $swapped
 }

@@ -26,6 +26,15 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+
+# The constraints are read again on the extracted clock, because the port
+# budgets' reference register is picked from the arrivals of the session
+# that reads them. Read before extraction, they had picked a register 35 ps
+# early on estimated wires, and the report missed a result output's budget
+# that sign-off meets. The extraction is read once more, since a load set
+# after it is not timed until it is read again.
+read_timing_after_tree
+read_spef $build_dir/final.spef
 report_stage_summary final
 report_clock_skew -digits 1 > $build_dir/reports/final_skew.rpt
 if {[info exists loop_from]} {

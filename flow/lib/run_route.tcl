@@ -42,8 +42,10 @@ if {[file size $drc_report] > 0} {
 
 # HOLD CELL TRIM
 # A level that names ports in hold_trim_ports has its delay cells on those
-# paths sized down where the extracted hold slack allows, and the touched
-# nets are routed again.
+# paths, and with hold_trim_setup_below on the paths into endpoints short of
+# that setup slack, sized down where the extracted hold slack allows, and
+# the touched nets are routed again. Only the swapped cells are legalized,
+# so that a wider one moves off its neighbours and the rest stay.
 if {[info exists hold_trim_ports]} {
   source flow/lib/eco.tcl
   source flow/lib/hold_trim.tcl
@@ -53,8 +55,13 @@ if {[info exists hold_trim_ports]} {
   read_timing_after_tree
   report_timing_summary route_before_trim
   set wire_state [net_state]
+  set cell_state [base_state]
   global_route -start_incremental
-  trim_hold_cells $hold_trim_ports $hold_trim_cells $hold_trim_margin
+  trim_hold_cells [hold_cells_from $hold_trim_ports] $hold_trim_cells $hold_trim_margin
+  if {[info exists hold_trim_setup_below]} {
+    trim_hold_cells [hold_cells_to_short_endpoints $hold_trim_setup_below] $hold_trim_cells $hold_trim_margin
+  }
+  place_changed_cells $cell_state
   global_route -end_incremental
   route_touched_nets $wire_state trim
 }

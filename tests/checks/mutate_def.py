@@ -82,6 +82,7 @@ MUTATIONS = {
     "top-too-long": lambda t: die_area(t, width=1300000),
     "top-wide-channel": lambda t: move(t, "u_rstore", dx=5000),
     "top-clk-east": lambda t: move_pin(t, "clk", x=800004),
+    "top-clk-past-edge": lambda t: move_pin(t, "clk", y=166000),
     "top-result-east": lambda t: move_pin(t, "res_valid", x=900036),
     "top-ring-north": lambda t: move_pin(t, "ring_in_valid", x=5004, y=165958),
     "top-scan-gate-off": lambda t: t.replace(" ( gate13 B )", "").replace(

@@ -33,6 +33,7 @@ TOP_CASES = [
     ("strip too long", "top-too-long", "outline aspect ratio"),
     ("wide channel", "top-wide-channel", "partition channels"),
     ("clock pin off mid-strip", "top-clk-east", "pins clk"),
+    ("clock pin past the outline", "top-clk-past-edge", "pins inside outline"),
     ("result pin in the east", "top-result-east", "pins res_*"),
     ("ring pin on the north edge", "top-ring-north", "pins ring_* scan_* rst_n r"),
     ("scan output gate off scan_en", "top-scan-gate-off", "scan chains"),
