@@ -41,7 +41,7 @@ the typical-only memory views.
      - the same run record
    * - bank, ECO
      - the routed ECO bank
-     - sign-off's (``SS.spef``), from a single-group run
+     - sign-off's (``SS.spef``), from the ECO bank's whole run of release 1.0
      - +107.8
      - run record ECO on the bank
    * - bank, ECO
@@ -64,5 +64,7 @@ The base bank keeps the 50 ps reserve by 41.8 ps with sign-off's extraction
 and by 30.2 ps with the router's. The ECO bank's loop, read on its own routed
 layout in the same way, is 16 ps better than the base's, because the repair
 of the changed cones sized up gates of the shared bucket read. Its figure
-with sign-off's extraction comes from a run of single groups, not from a
-whole sign-off run of the ECO bank, which has not been made.
+with sign-off's extraction was read on the extraction of the ECO bank's
+whole sign-off run in release 1.0 (``make eco-loop`` with ``ECO_LOOP_SPEF``
+naming that run's ``SS.spef``). An earlier run of single groups gave the
+same +107.8 ps, and the base bank's release run gives +91.8 ps as before.

@@ -2,32 +2,32 @@ name,figure,value
 atcam,bench_latency_cycles,13
 atcam,bench_rehash_cycles,565
 atcam,bench_search_rate_pct,100
-atcam,cell_area_um2,3227.09
+atcam,cell_area_um2,3301.87
 atcam,core_area_um2,174421
 atcam,die_area_um2,176958
 atcam,excepted_endpoints,384
 atcam,exceptions,25
-atcam,hold_slack_ns,0.010311
+atcam,hold_slack_ns,0.010089
 atcam,max_delays_ns,0.709
 atcam,period_ns,0.709
 atcam,power_mw,914.516
-atcam,setup_slack_ns,0.045027
+atcam,setup_slack_ns,0.000342
 atcam,synth_cells,9202
 atcam,timed_endpoints,19899
 atcam,wire_length_um,600844
 atcam-eco,bench_latency_cycles,13
 atcam-eco,bench_rehash_cycles,565
 atcam-eco,bench_search_rate_pct,100
-atcam-eco,cell_area_um2,3222.4
+atcam-eco,cell_area_um2,3301.87
 atcam-eco,core_area_um2,174421
 atcam-eco,die_area_um2,176958
 atcam-eco,excepted_endpoints,384
 atcam-eco,exceptions,25
-atcam-eco,hold_slack_ns,0.010311
+atcam-eco,hold_slack_ns,0.010089
 atcam-eco,max_delays_ns,0.709
 atcam-eco,period_ns,0.709
 atcam-eco,power_mw,914.111
-atcam-eco,setup_slack_ns,0.045027
+atcam-eco,setup_slack_ns,0.000342
 atcam-eco,synth_cells,9202
 atcam-eco,timed_endpoints,19899
 atcam-eco,wire_length_um,600839

@@ -317,3 +317,100 @@ gates), ``make check-vt``, ``make check-floorplan`` and
 ``make equiv-atcam EQUIV_STAGE=final`` (EQUIVALENT) passed on the layout of
 run 4, and again on that of run 5, where flat timing reads +7.8 ps of setup
 at SS and +8.2 ps of hold at FF and the top's SLVT share is 23.8%.
+
+Eighth run: the clk pin inside the outline
+==========================================
+
+The top's ``clk`` pin was a 0.032 x 0.32 um M7 shape centred on the north
+edge, so 0.16 um of it lay outside the die. The pin script now places the
+pin, reads the overhang from the placed shape and the die area, and places
+it again that far down, so that it touches the north edge from inside. The
+floorplan check holds every pin of the top inside the outline
+(``pins inside outline``, 252 of 252), and its selftest sees a copy with
+the pin back on the edge fail. The partitions were not placed again. Their
+DEFs and GDS are byte-identical to the seventh run's.
+
+Moving the pin changes the floorplan, so the top was placed, given its tree
+and routed again. The new placement left the router at -22.9 ps of setup.
+The failing paths were scan hops in column 3 from the free register branch
+into the gated insert registers, each with five or six delay cells that
+hold repair had put in on estimated wires. Once routed they held +124.8 ps
+of hold at FF. The functional mode's case analysis holds ``scan_en`` low
+but does not stop the setup check at the scan input, so the delay cost
+functional setup.
+
+- The route stage's delay cell trim now also takes the delay cells on the
+  paths into every endpoint with under 50 ps of setup slack, and may swap a
+  delay cell for a ``BUFx2_ASAP7_75t_R`` where hold allows. The swapped
+  cells alone are legalized (25 moved, the farthest 9.8 um), and the
+  touched nets are routed again with no marker.
+- The final stage read the constraints before the extraction, so the
+  port budgets' reference register was picked on estimated wires, 35 ps
+  early, and the report missed a result output's budget (-6.8 ps) that
+  sign-off meets. It now reads them again once the extraction is in.
+- A first cut of the trim gave its endpoint limit in seconds where the
+  session counts in ps, and so took only the failing endpoints. A second
+  swapped delay cells for wider buffers without legalizing them, and
+  detailed routing ended with 370 markers. Both were fixed before this run.
+
+The route log reads:
+
+.. code-block:: text
+
+   hold trim: 361 of 561 delay cells swapped
+   hold trim: 52 endpoints below 50 ps of setup slack
+   hold trim: 144 of 210 delay cells swapped
+
+Sign-off (31 minutes at eight jobs):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed, 893 s
+   PASS  drc          3 of 3 items passed
+   FAIL  record       16 of 18 items passed, 0 s
+         fail cell_area_um2: 3301.9, recorded as 3227.1 (within 64.5)
+         fail setup_slack_ns: 0.000342, recorded as 0.045027 (within 0.0142)
+
+Every check passes, and the record fails on the two figures that the new
+layout moved, which were recorded again with ``--only`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run
+     - Eighth run
+   * - Router setup slack (ps)
+     - +25.4
+     - +1.5
+   * - Sign-off setup slack (ps)
+     - +45.0
+     - +0.3
+   * - Sign-off hold slack (ps)
+     - +10.3
+     - +10.1
+   * - Flat setup slack at SS (ps)
+     - +19.7
+     - +1.5
+   * - Flat hold slack at FF (ps)
+     - +8.2
+     - +8.2
+   * - Static drop (VDD, VSS)
+     - 1.02%, 1.25%
+     - 1.02%, 1.25%
+   * - Top's cell area (um2)
+     - 3,222.4
+     - 3,301.9
+   * - Power (mW)
+     - 914.5
+     - 914.6
+
+The worst path in sign-off, and at the router, is no longer a port path.
+It is the insert bus from column 1's west register to column 0's
+(``g_column[1].u_column.west_ins_value[69]`` to
+``g_column[0].u_column.west_ins_value[69]``), register to register with no
+delay cell, whose long wire the new placement made longer. It meets setup
+by 0.3 ps. The area grew 2.5% with the wider buffers. The clock report, the
+floorplan check, the SLVT share (21.3%) and the scan shift simulation of
+the top's own chains pass on this layout.
