@@ -57,14 +57,14 @@ handoff_spef_command = cmp $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNO
 # Each mode's constraints are read on the routed top at each corner, and the
 # timer writes them back with the mean-arrival reference resolved into a
 # register's clock pin, which can differ by corner.
-handoff_liberty = $(HANDOFF_SIGNOFF)/liberty
+handoff_signoff_script = $(HANDOFF_SIGNOFF)/timing/$(1)/$(handoff_tag_$(2))/sta.tcl
 handoff_sdc_inputs = $(HANDOFF_TOP)/final.def $(HANDOFF_DIR)/atcam.spef scripts/handoff_sdc.tcl $(call handoff_mode_sdc,$(1)) \
   $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(2).lib $(BUILD)/$(p)/views/$(p).lef) \
-  $(wildcard $(handoff_liberty)$(PLATFORM_DIR)/lib/NLDM/*_$(handoff_tag_$(2))_*.lib)
+  $(call handoff_signoff_script,$(1),$(2))
 handoff_tag_slow := SS
 handoff_tag_typical := TT
 handoff_tag_fast := FF
-handoff_sdc_command = env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_LIBERTY=$(handoff_liberty) CORNER=$(2) TOP_DEF=$(HANDOFF_TOP)/final.def \
+handoff_sdc_command = env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_STA=$(call handoff_signoff_script,$(1),$(2)) CORNER=$(2) TOP_DEF=$(HANDOFF_TOP)/final.def \
   HANDOFF_SPEF=$(HANDOFF_DIR)/atcam.spef MODE_SDC=$(call handoff_mode_sdc,$(1)) HANDOFF_SDC=$(HANDOFF_DIR)/atcam_$(1)_$(2).sdc \
   PARTITION_LEFS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)" \
   PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(2).lib)" \
@@ -142,7 +142,7 @@ handoff-views:
 # delay dropped, no reference pin, a missing file).
 handoff_models = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call handoff_model_name,$(1),$(corner)).lib)
 handoff_timing_args = $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_TOP)/final.def \
-  --platform $(PLATFORM_DIR) --liberty $(handoff_liberty) --timer $(HANDOFF_CHECK_TIMER) --threads $(PNR_THREADS) --work $(HANDOFF_DIR)/work \
+  --platform $(PLATFORM_DIR) --timer $(HANDOFF_CHECK_TIMER) --threads $(PNR_THREADS) --work $(HANDOFF_DIR)/work \
   --table $(HANDOFF_DIR)/work/port_slacks.txt
 
 # A pipe into tee would hand make the status of tee, so each result is

@@ -117,7 +117,7 @@ def run_session(args, mode, corner, sdc, spef, tag):
     if os.path.exists(table):
         os.remove(table)
     environment = dict(os.environ, HANDOFF_VIEWS=args.views, CORNER=corner, MODE=mode, PLATFORM_DIR=args.platform,
-                       SIGNOFF_LIBERTY=args.liberty,
+                       SIGNOFF_STA=os.path.join(args.signoff, "timing", mode, TIMED[corner], "sta.tcl"),
                        HANDOFF_SPEF=spef, HANDOFF_SDC=sdc, HANDOFF_SLACKS=table)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_timing.tcl")
     with open(log, "w") as output:
@@ -205,7 +205,6 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's folder of the top's run on the same layout")
     parser.add_argument("--layout", required=True, help="the routed top's DEF that the views come from")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--liberty", required=True, help="sign-off's copies of the kit's sequential Liberty, under the kit's path")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)

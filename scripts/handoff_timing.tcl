@@ -1,23 +1,25 @@
 set views $::env(HANDOFF_VIEWS)
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
 # LIBRARIES
-# Sign-off reads the kit's sequential Liberty from copies without the
-# condition on the clock gates' CLK to GCLK fall arc. With the kit's own
-# files, OpenSTA leaves the registers behind the gates unclocked in shift.
-foreach flavour {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set file $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_${date}
-    if {[file exists $file.lib.gz]} {
-      read_liberty $file.lib.gz
-    } elseif {[file exists $::env(SIGNOFF_LIBERTY)$file.lib]} {
-      read_liberty $::env(SIGNOFF_LIBERTY)$file.lib
-    } else {
-      error "sign-off holds no copy of $file.lib"
-    }
+# The cell and memory Liberty that sign-off's own session of this mode and
+# corner read, taken from its script, since sign-off may read copies of the
+# kit's files. The partitions' views come from the hand-off.
+set script [open $::env(SIGNOFF_STA)]
+set text [read $script]
+close $script
+if {![regexp {set ::so::libs \[list ([^\n]*)\]} $text -> listed]} {
+  error "no Liberty list in $::env(SIGNOFF_STA)"
+}
+foreach {quoted lib} [regexp -all -inline {"([^"]+)"} $listed] {
+  if {[string match *atcam_bank_*.lib $lib] || [string match *atcam_rstore_*.lib $lib]} {
+    continue
   }
+  if {![file exists $lib]} {
+    error "sign-off's Liberty $lib is missing"
+  }
+  read_liberty $lib
 }
 foreach partition {atcam_bank atcam_rstore} {
   read_liberty $views/${partition}_$corner.lib
