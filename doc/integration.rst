@@ -12,13 +12,14 @@ each figure's source. The ports, registers and ordering rules are those of
 the interface document, and the design itself is in the design plan.
 
 Every figure below was measured on the layouts of the last sign-off runs:
-the top's seventh run (run record Top level sign-off, section Seventh run),
+the top's eighth run (run record Top level sign-off, section Eighth run),
 the bank's fourth run (run record Bank sign-off runs, section Fourth run)
 and the rule store's run on its 340 x 116 um outline (run record Rule store
 sign-off runs, section Outline at 64%). The hand-off views are built from
-the same databases. The top's seventh run passed every check except the
-record of its figures, since its setup slack had moved, and the figures
-were recorded again after it.
+the same databases, which release 1.0.1 built again with the same GDS. The
+top's eighth run passed every check except the record of its figures, since
+its setup slack and cell area had moved, and the figures were recorded
+again after it.
 
 Outline and pins
 ================
@@ -95,10 +96,12 @@ Port budgets
 Each budget is the input or output delay of the top's constraints, counted
 from the mean clock arrival at the block's port registers (the registers on
 port paths). That is sign-off's reference and that of the specification's
-limits. The constraints source sign-off's helper (``at_mean_arrival``) for
-it, so a timer that reads them needs that helper, with ``clock_tree_built``
-set to 1 once the tree is built. Without it the budgets count from the
-clock edge. The minimum delays are 0. The constraints drive
+limits. The project's constraints source sign-off's helper
+(``at_mean_arrival``) for it, so a timer that reads them needs that helper,
+with ``clock_tree_built`` set to 1 once the tree is built. Without it the
+budgets count from the clock edge. The hand-off constraints have the
+reference resolved and need neither (section Hand-off views). The minimum
+delays are 0. The constraints drive
 every input with a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
 
 .. list-table::
@@ -141,26 +144,30 @@ every input with a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
 In ``func`` every ``scan_out`` pin is an AND of its chain's end with
 ``scan_en``, so it is constant and the nominal budget times no path.
 
-The reference at the top's port registers was 498.4 ps at SS, 372.7 ps at
-TT and 301.3 ps at FF after the ``clk`` pin (sign-off's report of the top's
-seventh run). The budgets hold as written when the chip's tree clocks the
+The reference at the top's port registers was 502.2 ps at SS, 375.8 ps at
+TT and 303.8 ps at FF after the ``clk`` pin (sign-off's report of the top's
+eighth run). The budgets hold as written when the chip's tree clocks the
 neighbouring registers at that arrival, that is, balanced to the block's
 insertion delay rather than to the ``clk`` pin.
 
 Timed flat across the whole hierarchy, against the hierarchy's mean arrival
-rather than the top's port registers, the key inputs into K0 keep +19.7 ps
-of setup at SS, against +45.0 ps in the top's own run (run record Top level
-sign-off, section Seventh run). The gap is the later reference, since the
-partitions' registers are clocked after the top's port registers.
+rather than the top's port registers, the block keeps +1.5 ps of setup at
+SS and +8.2 ps of hold at FF (``make flat-timing`` on the top's eighth
+layout). The worst path is the insert bus from column 1 to column 0, which
+is also the worst in the top's own run (+0.3 ps with sign-off's
+extraction).
 
 Clock insertion delay
 =====================
 
 The chip's tree balances the block by its insertion delay from the ``clk``
-pin. The figures below are copied from the design plan (section Clock
-tree). They come from the clock report (``make clock-report``) on the
-layouts above, with the router's extraction, over the clock pins of all
-62,342 registers of the hierarchy in ``func``. The memories' clock pins are
+pin. The figures below come from the clock report (``make clock-report``)
+on the top's eighth layout (run record Top level sign-off, section Eighth
+run) and the partitions' layouts of release 1.0, with the router's
+extraction, over the clock pins of all 62,342 registers of the hierarchy in
+``func``. The latest arrivals (571.0 ps at SS) are the top's insert bus
+registers of the last column, which drive the insert pins of bank 3 and the
+rule store from behind their clock gate. The memories' clock pins are
 not counted, since they hang on their partition's register tree.
 
 .. list-table::
@@ -173,69 +180,108 @@ not counted, since they hang on their partition's register tree.
      - K0 mean (ps)
      - O mean (ps)
    * - SS
-     - 440.9
-     - 499.5
-     - 525.8
-     - 520.1
-     - 495.6
+     - 441.9
+     - 498.9
+     - 571.0
+     - 528.1
+     - 500.9
    * - TT
-     - 325.0
-     - 370.4
-     - 397.5
-     - 379.5
-     - 365.0
+     - 331.1
+     - 369.8
+     - 433.6
+     - 384.1
+     - 370.0
    * - FF
-     - 253.8
-     - 297.5
-     - 326.0
-     - 299.7
-     - 290.2
+     - 257.2
+     - 297.0
+     - 357.2
+     - 302.3
+     - 294.4
 
 K0, the key input register, hangs on the gated branch of the trunk's north
-tap. It is clocked 25 ps after O, the result register, at SS (15 ps at TT
-and 10 ps at FF), and 21 ps after the hierarchy's mean at SS. Sign-off lists
+tap. It is clocked 27 ps after O, the result register, at SS (14 ps at TT
+and 8 ps at FF), and 29 ps after the hierarchy's mean at SS. Sign-off lists
 K0's registers as clocked apart for pin timing, so the port registers' mean
 is O's. No early branch for K0 or O is built.
 
 The hand-off timing models carry the insertion delay in their clock tree
-arcs and their clock-to-output arcs (``make check-handoff``). At the
-tables' first index (no slew at ``clk``, no load beyond the pin):
+arcs and their clock-to-output arcs (``make check-handoff``). The figures
+below are those of the functional models in the hand-off of the top's
+eighth layout with sign-off's extraction, at the tables' first index (no
+slew at ``clk``, no load beyond the pin):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk`` tree, min to max (ps)
-     - ``clk`` to ``res_*`` (ps)
+     - ``clk`` to outputs (ps)
      - ``ring_clk`` tree, min to max (ps)
-     - ``ring_clk`` to ``ring_out_*`` (ps)
+     - ``ring_clk`` to outputs (ps)
    * - SS
-     - 419.5 to 528.4
-     - 631.2 to 754.6
-     - 59.7 to 208.6
-     - 325.8 to 493.8
+     - 430.8 to 590.7
+     - 632.3 to 774.5
+     - 54.5 to 207.8
+     - 306.3 to 426.1
    * - TT
-     - 311.1 to 398.6
-     - 461.7 to 540.9
-     - 45.0 to 154.0
-     - 220.2 to 326.1
+     - 324.2 to 452.7
+     - 460.5 to 553.5
+     - 40.8 to 153.1
+     - 207.3 to 282.9
    * - FF
-     - 242.7 to 327.1
-     - 363.7 to 418.2
-     - 36.6 to 123.4
-     - 160.7 to 232.8
+     - 250.7 to 374.8
+     - 360.5 to 425.7
+     - 33.0 to 122.7
+     - 151.5 to 203.4
 
-The models are nominal. A session without the constraints' 5% derates
-wrote the same model, so the chip's timing must apply its own. They also
-leave out the constraints' driving cell on ``clk``, which adds 12.6 ps to
-the latest clock arrival at SS in the same session. The models' earliest
-tree delay at SS (419.5 ps) lies 21 ps below the clock report's minimum,
-and their latest (528.4 ps) 2.6 ps above its maximum. About 13 ps of the
-first is the driving cell. The rest was not traced, so the clock report's
-table is the one to balance against.
-At SS the latest result output (``res_id[5]``) leaves O's clock pin at
-494.5 ps nominal and reaches the pin at 765.5 ps with 4 fF, which the
-model's arc gives to within a picosecond.
+The shift models carry the same tree delays, and their ``clk`` arcs reach
+2,381.1 ps at SS through the scan outputs' paths. The models are nominal
+and leave out the constraints' driving cell on ``clk``, so the chip's
+timing applies its own derates and driving cell.
+
+The clock report above uses the router's extraction, and sign-off's
+extraction puts the top's registers about 15 ps later. On the top's seventh
+layout the models, then written with the router's extraction, gave 419.5 ps
+as the earliest tree delay at SS, 21.4 ps below the clock report's minimum
+of 440.9 ps. We traced the gap in a session of the router on that layout
+and extraction. Both figures belong to the same register, the top's earliest,
+``g_column[0].u_column.west_sts_result[2]`` on the north tap's register
+branch. No memory or clock gate pin is involved. The model's minimum is the
+early arrival at that pin with no slew at ``clk``, no driving cell and no
+derate. The clock report takes the midway between the early and the late
+arrival, with the driving cell and the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session at SS, router's extraction
+     - Early (ps)
+     - Late (ps)
+     - Midway (ps)
+   * - no driving cell, no derate (the model)
+     - 419.5
+     - 439.0
+     - 429.2
+   * - ``BUFx4_ASAP7_75t_R`` driving ``clk``
+     - 429.7
+     - 451.0
+     - 440.3
+   * - and the 5% derates (the clock report)
+     - 408.2
+     - 473.5
+     - 440.9
+
+So 10.2 ps of the gap is the driving cell on the early side, 10.7 ps is
+half the spread between early and late arrival, and 0.5 ps is the derates.
+Without derates the early and late arrivals still differ by 19.5 ps,
+because the timer gives each clock net less capacitance on the early side
+(2.4 against 3.0 fF on the ``clk`` port's net, 32.6 against 34.9 fF after
+the root buffer). With sign-off's extraction, the same register reads
+434.8 ps early in the model's session, 444.8 ps with the driving cell and
+455.9 ps midway with the derates. The model's minimum is the earliest
+insertion that the chip's hold timing needs, so we keep it as written. The
+clock report's midway figures are the ones to balance the chip's tree
+against.
 
 Resets
 ======
@@ -347,7 +393,7 @@ memory is taken to draw 2.5 mW (``ram_1r1w_128x64``) or 4.0 mW
      - 1.02% (at ``u_bank0``)
      - 1.25% (at ``u_rstore``)
      - 1.5%
-     - top, sixth run
+     - top, eighth run
    * - bank
      - 1.15%
      - 1.13%
@@ -371,9 +417,9 @@ memory is taken to draw 2.5 mW (``ram_1r1w_128x64``) or 4.0 mW
 
 The sums add each level's worst point, which is the pessimistic reading.
 The per-rail figures are from each run's sign-off report, and the run
-records give the worst rail (1.25%, 1.15% and 0.50%). The block draws 914.5 mW with
-its partitions in the top's sixth run. The bank's own run gives 191.7 mW
-and the rule store's 136.2 mW. Sign-off does not judge current density, and
+records give the worst rail (1.25%, 1.15% and 0.50%). The block draws
+914.6 mW with its partitions in the top's eighth run. The bank's own run
+gives 191.7 mW and the rule store's 136.2 mW. Sign-off does not judge current density, and
 the kit's technology LEF sets no limit for it.
 
 Threshold voltage mix
@@ -382,8 +428,7 @@ Threshold voltage mix
 Cells are RVT by default, with LVT and SLVT on critical paths, and SLVT
 stays at or below 28% of the logic cells at each level. The shares below
 are those of ``make check-vt`` on the routed layouts above (taps, fill and
-macros not counted). The trim of the delay cells after routing swaps RVT cells
-for RVT cells, so the counts are those of the sixth and seventh runs alike.
+macros not counted), the top's from its eighth run.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +439,10 @@ for RVT cells, so the counts are those of the sixth and seventh runs alike.
      - RVT
      - SLVT share
    * - top
-     - 5,612
-     - 5,657
-     - 13,934
-     - 22.3%
+     - 5,546
+     - 5,904
+     - 14,531
+     - 21.3%
    * - bank (each)
      - 2,323
      - 5,620
@@ -454,14 +499,15 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views under ``$(BUILD)/handoff/base`` from the
-routed top and the partitions' routed views, which ``make final-atcam
-views`` makes first. It never rebuilds a layout, and stops if one of its
-inputs is missing. ``HANDOFF_REVISION=eco`` takes the ECO revision's build
-folder (``$(BUILD)/eco``) and writes ``$(BUILD)/handoff/eco``. Each view is
-made again only when the content of its inputs changes, and the target
-ends with the check below. The views are build outputs and are never
-committed. The base views were built from the databases that the sign-off
-runs above read (the top's DEF and GDS have the same SHA-256).
+routed top, the partitions' routed views (``make final-atcam views``) and
+sign-off's run on the same top (``$(BUILD)/signoff/atcam``, or
+``HANDOFF_SIGNOFF``), which must all come first. It never rebuilds a
+layout, and stops if one of its inputs is missing. ``HANDOFF_REVISION=eco``
+takes the ECO revision's build folder (``$(BUILD)/eco``) and sign-off's
+run of the ECO top (``$(BUILD)/signoff/atcam-eco``), and writes
+``$(BUILD)/handoff/eco``. Each view is made again only when the content of
+its inputs changes, and the target ends with the checks below. The views
+are build outputs and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +527,24 @@ runs above read (the top's DEF and GDS have the same SHA-256).
    * - ``atcam_slow.lib``, ``atcam_typical.lib``, ``atcam_fast.lib``
      - timing models in ``func`` at SS, TT and FF, one session per corner
      - 0.6 MB each
+   * - ``atcam_shift_slow.lib``, ``atcam_shift_typical.lib``,
+       ``atcam_shift_fast.lib``
+     - timing models in ``shift``, one session per corner
+     - 0.7 MB each
    * - ``atcam.v``
      - the top's routed netlist, with the partitions as instances
      - 2.6 MB
    * - ``atcam.spef``
-     - the top's own nets, the router's extraction
-     - 73 MB
-   * - ``atcam_func.sdc``, ``atcam_shift.sdc``
-     - the top's constraints of both modes
-     - 5 kB each
+     - the top's own nets, sign-off's extraction
+     - 77 MB
+   * - ``atcam_func_<corner>.sdc``, ``atcam_shift_<corner>.sdc``
+     - the top's constraints of both modes at SS, TT and FF, with the
+       port budgets' reference resolved
+     - 0.13 MB each
    * - ``atcam_bank.*``, ``atcam_rstore.*``
      - each partition's abstract, timing models at the three corners,
        routed netlist and SPEF
-     - 137 MB in all
+     - 131 MB in all
    * - ``SHA256SUMS``
      - the checksum of every view
      -
@@ -502,17 +553,114 @@ The netlist is hierarchical. ``atcam.v`` instantiates ``atcam_bank`` and
 ``atcam_rstore``, whose netlists are ``atcam_bank.v`` and
 ``atcam_rstore.v``, and the three SPEF files annotate them in the same way.
 The timing models are written from the routed top with propagated clocks,
-the partitions timed by their own views of the same corner, the router's
-extraction, and the functional constraints without their driving cell. No
-model of ``shift`` is written. The constraints source sign-off's helper for
-the mean-arrival reference (section Port budgets above).
+the partitions timed by their own views of the same corner, sign-off's
+extraction, and each mode's constraints without their driving cell.
 
-``make check-handoff`` reads the three models and fails unless each carries
-a clock tree delay on both clocks, no clock-to-output arc is shorter than
-that corner's earliest insertion delay, and SS, TT and FF fall in that
-order. ``make check-handoff-selftest`` judges copies of the models with the
-corners swapped, with the tree delay taken out and with the insertion taken
-off the arcs, and fails unless the check rejects all three.
+Parasitics
+----------
+
+We hand off sign-off's extraction of the top, not the router's. Sign-off
+extracts the top once and times every corner with that file, and the rule
+stops unless its SS, TT and FF files are the same. With the router's
+extraction instead, the hand-off constraints below give port slacks that
+differ from sign-off's by up to 24.1 ps at SS (``key_data[2]`` hold, 89.9
+against 65.8 ps) and 9.9 ps at FF (``res_id[10]`` setup) in ``func``, and
+by up to 97.2 ps at SS in ``shift`` (``scan_out[10]`` setup). These are
+OpenSTA sessions on the hand-off of the top's seventh layout.
+
+Constraints
+-----------
+
+The project's constraints count the port budgets from the mean clock
+arrival at the port registers, which they get from sign-off's helper
+(section Port budgets above). The chip's timer has no such helper. For each
+mode and corner, an OpenROAD session reads the routed top, sign-off's
+extraction and the mode's constraints with the helper, and writes them
+back with ``write_sdc``. Each budget then names the register clock pin
+that the helper chose as its ``-reference_pin``, as sign-off's own session
+does. The pin differs by corner, so each mode has a file per corner. In
+the hand-off of the top's eighth layout both modes name these pins, the
+same as sign-off's eighth run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference
+     - ``ring_clk`` reference
+   * - SS
+     - ``u_regfile.g_position[3].value[9][3]$_SDFFE_PP1P_/CLK``
+     - ``u_fifo.g_entry[12].data[17]$_DFF_P_/CLK``
+   * - TT
+     - ``g_column[0].u_column.east_cmd_valid$_SDFF_PP0_/CLK``
+     - ``u_fifo.g_entry[12].data[26]$_DFF_P_/CLK``
+   * - FF
+     - ``g_column[1].u_column.east_cfg_data[6]$_SDFF_PP0_/CLK``
+     - ``u_fifo.g_entry[5].data[22]$_DFF_P_/CLK``
+
+* The session runs in OpenROAD, the timer of sign-off, rather than the
+  router. The router's timer picks other ``clk`` registers at SS and FF
+  from the same extraction.
+* The files are in ps, the kit's Liberty unit. They keep the project's
+  clocks, uncertainty, case analysis, driving cell, loads, 5% derates and
+  exceptions, and set every clock propagated. They name no file and source
+  nothing.
+* The session and the check below read the cell Liberty that sign-off's
+  own session of the same mode and corner read, taken from the run's
+  timing script. Sign-off's run of the seventh layout read copies of the
+  kit's sequential files without the condition on the clock gates' ``CLK``
+  to ``GCLK`` fall arc, and its run of the eighth read the kit's own files.
+  On the seventh layout, the kit's own files left the registers behind the
+  clock gates unclocked in ``shift`` in OpenSTA, so that the key input
+  registers lost their setup check and the ``ring_clk`` reference moved by
+  121.9 ps at SS. The chip's timing must clock through the gates in
+  ``shift``.
+
+Checks
+------
+
+``make check-handoff`` reads the models of both modes and fails unless each
+carries a clock tree delay on both clocks, no clock-to-output arc is
+shorter than that corner's earliest insertion delay, and SS, TT and FF fall
+in that order.
+
+It then times the hand-off constraints in an OpenSTA session that reads
+only ``atcam.v``, ``atcam.spef``, the partitions' models, the cell
+Liberty that sign-off's session read and one of the SDC files, in both modes at SS, TT and FF. The
+session sets on-chip variation and the recovery, removal and clock gating
+checks, as sign-off does, since these are timer settings rather than
+constraints. Each port's figure is the worst setup and hold slack over the
+endpoints whose worst path ends or starts at it, taken the same way from
+sign-off's endpoint table of that mode and corner. The check fails when a
+port differs from sign-off by more than 1 ps, when a port of sign-off's
+table has no figure, when a view or sign-off's report is missing, when a
+view names a path of this machine, when an SDC still calls the helper, and
+when sign-off's run read another top DEF than the views. The full table is
+``work/port_slacks.txt`` beside the views. In the hand-off of the top's
+eighth layout, against sign-off's eighth run of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Port figures
+     - Largest difference (ps)
+   * - ``func``
+     - SS, TT, FF
+     - 428, 428, 427
+     - 0.00
+   * - ``shift``
+     - SS, TT, FF
+     - 464, 464, 463
+     - 0.00
+
+``make check-handoff-selftest`` judges copies of the models of each mode
+with the corners swapped, with the tree delay taken out and with the
+insertion taken off the arcs. It also times copies of the slow functional
+constraints with one port's input delay dropped, with the reference pins
+left out, and with the file missing. It fails unless the checks reject
+every copy.
 
 Not measured
 ============
@@ -522,4 +670,3 @@ Not measured
 * Test patterns and fault coverage.
 * Timing of the memories at SS and FF, which rests on typical views.
 * Every figure of the ECO revision's layout.
-* A timing model of ``shift``.

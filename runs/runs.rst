@@ -362,3 +362,33 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,222
      - ``release.rst``
+   * - top, clk pin inside the outline (placed and routed again)
+     - ``atcam``
+     - final (router)
+     - -22.9
+     - -57.7
+     - +10.1
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, delay cell trim on short paths
+     - ``atcam``
+     - final (router)
+     - +1.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, sign-off 8
+     - ``atcam``
+     - sign-off (record only)
+     - +0.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,302
+     - ``top_signoff.rst``
