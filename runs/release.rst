@@ -1,3 +1,132 @@
+=============
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ``d69e1f9``. Its layouts and sign-off runs were made
+by one ``make release SIGNOFF_WHOLE_JOBS=8`` in a fresh clone of commit
+``2d5597a`` with an empty ``build/``, from 04:27 to 06:46
+(139 minutes of wall time, beside a CI run for the first 42). The
+two commits differ only in the hand-off scripts.
+
+In that run the base hand-off stopped before its check. Its constraint
+session looked for sign-off's copies of the kit's sequential Liberty, which
+sign-off's run of the top had not written, because it read the kit's own
+files. Commit ``d69e1f9`` makes the hand-off read the Liberty list of
+sign-off's own session of the same mode and corner. It was pulled into the
+clone while the ECO sign-off runs went on, and ``make handoff
+HANDOFF_REVISION=base`` was run again in the same build (6 minutes), which
+passed. The release run's own ECO hand-off ran later with that commit. The
+make run therefore ended with exit status 2, from the base hand-off alone,
+and every other step passed. A whole release from a fresh clone of
+``d69e1f9`` has not been run.
+
+Verdicts
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run compared its figures with ``runs/signoff.csv`` (record passes),
+and ``signoff/pending`` was empty. The ECO bank's frozen check now holds
+the generated list of 29 cells, and the ECO top's frozen check holds the
+base top's routed layout with no except.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Static drop
+     - Cell area (um2)
+     - Power (mW)
+   * - ``atcam_bank``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,844
+     - 191.7
+   * - ``atcam_rstore``
+     - +47.8
+     - +9.1
+     - 0.50%
+     - 1,025.8
+     - 136.2
+   * - ``atcam``
+     - +0.3
+     - +10.1
+     - 1.25%
+     - 3,301.9
+     - 914.6
+   * - ``atcam_bank-eco``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,847
+     - 191.6
+   * - ``atcam-eco``
+     - +0.3
+     - +10.1
+     - 1.25%
+     - 3,301.9
+     - 914.2
+
+Own checks
+==========
+
+.. code-block:: text
+
+   PASS  atcam SLVT share 21.3% (at most 28%): 5546 SLVT, 5904 LVT, 14531 RVT of 25981 logic cells
+   PASS  scan_in[15]: 898 flops, the pattern returns after 898 cycles (4199 bits compared)
+   caught  clock pin past the outline: exit 1; FAIL  pins inside outline  16 of 17 inside; past the outline: clk
+   every bad input was caught
+   func   slow   setup  design                   1.5         0.0
+   func   fast   hold   design                   8.2         0.0
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   PASS  frozen except list signoff/atcam_bank_eco.frozen.toml matches the ECO build: 29 instances (23 removed, 5 moved, 1 clock tree)
+   the ECO checks reject all three bad cases
+   the rule store is the same in both revisions (6 sources)
+   func   slow   setup  design                   1.5         0.0    (ECO hierarchy)
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   HAND-OFF CHECK PASS                                             (ECO, both modes' models)
+   func   slow      428 ports  max difference 0.00 ps             (ECO)
+   shift  slow      464 ports  max difference 0.00 ps             (ECO)
+   HAND-OFF TIMING CHECK PASS                                      (ECO; base on d69e1f9, same build)
+
+The base's checks were ``check-floorplan`` (every top pin inside the
+outline), ``check-vt``, ``check-scan``, ``check-selftest``, ``sim-xcheck``,
+``flat-timing`` and ``clock-report``. The ECO's were ``check-eco``,
+``check-eco-frozen``, ``check-eco-selftest``, ``check-eco-rstore``,
+``flat-timing-eco`` and ``clock-report-eco``. The hand-off checks of both
+revisions time each mode's hand-off constraints on the hand-off views alone
+and match sign-off's slack at every port to 0.00 ps at SS, TT and FF.
+
+The top's layout is that of the eighth sign-off run (``top_signoff.rst``):
+its DEF and GDS have the same SHA-256 in both builds, and the partitions'
+are those of release 1.0.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit ``2d5597a``, with an empty home
+folder, passed in 42 minutes beside the release run. The hand-off is not
+part of CI.
+
+Not checked
+===========
+
+- A whole ``make release`` from a fresh clone of ``d69e1f9``.
+- Sign-off's DRC ran on a sample of windows at each level, as in every run.
+- The memories' timing views are typical only, so every slack through a
+  memory is an estimate.
+
 ===========
 Release 1.0
 ===========

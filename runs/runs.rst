@@ -392,3 +392,53 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,302
      - ``top_signoff.rst``
+   * - release 1.0.1, bank
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,844
+     - ``release.rst``
+   * - release 1.0.1, rule store
+     - ``atcam_rstore``
+     - sign-off (PASS, release bars)
+     - +47.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,026
+     - ``release.rst``
+   * - release 1.0.1, top
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +0.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,302
+     - ``release.rst``
+   * - release 1.0.1, bank ECO
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,847
+     - ``release.rst``
+   * - release 1.0.1, top ECO
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +0.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,302
+     - ``release.rst``

@@ -19,16 +19,49 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-Release 1.0 is commit `cfc63dd`; the commits after it add only run records
-and documents. Both revisions are signed off at every level: one `make
-release` from a fresh clone of that commit, with an empty `build/`, built
-both revisions to GDS and ended in SIGNOFF PASS with the release bars at
-`atcam_bank`, `atcam_rstore` and `atcam` (base) and at `atcam_bank-eco` and
-`atcam-eco` (ECO), with every own check passing and `signoff/pending` empty
-(`runs/release.rst`). The run took 147 minutes, 21 of them for the layout of
-every level. CI (`make ci`, which includes the ECO stage and its
-equivalence) passed on a fresh clone of commit `b58f048` with an empty home
-folder in 38 minutes.
+Release 1.0.1 is commit `d69e1f9`; the commits after it add only run
+records and documents. Both revisions are signed off at every level: one
+`make release SIGNOFF_WHOLE_JOBS=8` from a fresh clone of commit `2d5597a`,
+with an empty `build/`, built both revisions to GDS and ended in SIGNOFF
+PASS with the release bars at `atcam_bank`, `atcam_rstore` and `atcam`
+(base) and at `atcam_bank-eco` and `atcam-eco` (ECO), with `signoff/pending`
+empty and every own check passing except the base hand-off, which stopped
+on a Liberty path. Commit `d69e1f9` changes only the hand-off scripts. With
+it, the base hand-off passed on the same build and the ECO hand-off passed
+within the release run (`runs/release.rst`, section Release 1.0.1). A whole
+release from a fresh clone of `d69e1f9` has not been run. CI (`make ci`,
+which includes the ECO stage, its equivalence and the frozen list check)
+passed on a fresh clone of commit `2d5597a` with an empty home folder in 42
+minutes, beside the release run.
+
+Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
+
+- The top's `clk` pin lies inside the outline, touching the north edge,
+  and the floorplan check holds every top pin there. The top was placed and
+  routed again (the partitions' DEF and GDS are unchanged), and its delay
+  cell trim now also takes the paths into endpoints with under 50 ps of
+  setup slack (`runs/top_signoff.rst`, section Eighth run).
+- The hand-off constraints stand alone: each mode's SDC is written at each
+  corner with the port budgets' reference resolved into a register clock
+  pin, the hand-off SPEF is sign-off's extraction, and `make check-handoff`
+  times the SDC on the hand-off views alone and holds every port to
+  sign-off's slack within 1 ps. Shift-mode timing models are written at
+  each corner, and the gap between the models' earliest tree delay and the
+  clock report is traced in `doc/integration.rst`.
+- The ECO bank's frozen except list names only the 29 cells that the ECO
+  stage removes, moves or adds to the clock tree. It is generated from the
+  ECO layout and compared in CI (`make check-eco-frozen`). The ECO top has
+  a frozen table of its own, with no except.
+- The bank bench's crowd run reaches bank-full in random traffic in both
+  revisions, and in the ECO revision fills the reserved slots and turns a
+  no-fit rule away. The ECO bench has a rehash case that meets a full
+  reserve, on RTL and netlists.
+
+`make signoff` takes four jobs per sign-off run by default
+(`SIGNOFF_WHOLE_JOBS`, set on the command line). From a fresh clone of
+`9232e11` with the default it took 241 minutes; release 1.0 took 147
+minutes at eight jobs, and the run of release 1.0.1 139 minutes at eight
+jobs beside a CI run.
 
 The two revisions differ only in the bank's allocator:
 
@@ -55,20 +88,20 @@ Figures are those of the release run unless a run record is named.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +45.0 ps (top); flat +19.7 ps | +26.2 ps (bank), +45.0 ps (top); flat +18.1 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
-| Hold at FF | met | +7.2 ps (bank), +9.1 ps (rule store), +10.3 ps (top); flat +8.2 ps | +7.2 ps (bank), +10.3 ps (top); flat +8.2 ps | same runs |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +0.3 ps (top); flat +1.5 ps | +26.2 ps (bank), +0.3 ps (top); flat +1.5 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
+| Hold at FF | met | +7.2 ps (bank), +9.1 ps (rule store), +10.1 ps (top); flat +8.2 ps | +7.2 ps (bank), +10.1 ps (top); flat +8.2 ps | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | 13 cycles | sign-off bench |
 | Searches per key, migration included | 100% | 100% | 100% | sign-off bench |
 | Full-bank rehash | 2,200 cycles or less | 565 cycles (upper bound) | 565 cycles | sign-off bench |
 | Insert loop setup slack, routed bank | 50 ps or more | +91.8 ps (sign-off's extraction), +80.2 ps (the router's) | +107.8 ps, +96.8 ps | `doc/insert_loop.rst` |
 | ECO cells added or resized per bank | 400 or less each | | 49 added, 91 resized | `runs/eco_bank.rst` |
 | ECO instances moved | 3% or less | | 5 (0.01%) | `runs/eco_bank.rst` |
-| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 22.3% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 21.3% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
 | Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.50% (rule store), 1.25% (top) | 1.15% (bank), 1.25% (top) | sign-off runs |
 | Starting utilization | bank 62%, rule store 64% | 62%, 63.8% (340 x 116 um) | same | `runs/floorplan.rst`, `runs/rstore_signoff.rst` |
 | Channels between partitions | 12 um or less | 10 um | same | `runs/floorplan.rst` |
 | Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | same | `runs/floorplan.rst` |
-| Cells | about 293,000 placed | about 247,000 placed: 53,813 per bank, 7,245 in the rule store, 25,203 of the top's own (the plan's estimate was high; nothing is padded) | about 247,000 | `runs/sizing.rst`, `runs/runs.rst` |
+| Cells | about 293,000 placed | about 248,000 placed: 53,813 per bank, 7,245 in the rule store, 25,981 of the top's own (the plan's estimate was high; nothing is padded) | about 248,000 | `runs/sizing.rst`, `runs/runs.rst` |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates. Flat timing (`make flat-timing`, `make flat-timing-eco`) reads
@@ -76,15 +109,27 @@ every level's final netlist and extraction.
 
 ## Open items and known weaknesses
 
-- The bank bench's random run reaches no bank-full outcome in the
-  simulator, so that outcome is covered by the directed cases only.
-- The ECO bench case for a rehash that meets bank full does not see a
-  reserve that also blocks a rule that fits no bank.
-- The ECO's frozen exceptions for synthesized gates and repair buffers are
-  broad, and removed cells (23) have no goal of their own.
+- The top meets setup by 0.3 ps in sign-off (+1.5 ps at the router and in
+  flat timing). Its worst path is the insert bus from column 1 to column 0,
+  register to register, whose wire the placement after the `clk` pin move
+  made longer. The seventh layout met it by 45.0 ps. A repair of that bus
+  after routing was not tried.
+- The bank bench's random runs other than the crowd run draw some stimulus
+  in an order that depends on the simulator, so one seed can give another
+  run in the day-to-day simulator than in sign-off's.
+- The ECO's removed cells (23) have no goal of their own. Cells that the
+  ECO adds off the clock tree or resizes in place are bounded by the goals
+  alone, since they change no frozen item.
 - The hand-off Liberty models are nominal (the memories' derate is not in
-  them), and no shift-mode model is written.
-- The top's `clk` pin reaches 0.16 um past the top's outline.
+  them). The hand-off constraints and their check read the cell Liberty
+  that sign-off's own session read, which on the seventh layout were copies
+  of the kit's sequential files and on the eighth the kit's own. OpenSTA
+  left the registers behind the clock gates unclocked in `shift` with the
+  kit's own files on the seventh layout (`doc/integration.rst`, section
+  Hand-off views).
+- The partitions' `clk` pins reach 0.12 um past their own outlines into
+  the top's north band. The top's router reaches them there, and only the
+  top is handed off as a macro.
 - Sign-off's DRC samples 364 of the top's 1,819 windows in each run.
 
 ## Building
@@ -100,7 +145,7 @@ is read where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make final` | clock tree, routing, fill, final DEF and GDS of every level |
 | `make signoff` | both revisions to GDS, the whole sign-off of each level, the project's own checks and the hand-off views (outside CI) |
 | `make release` | the same with the release bars |
-| `make handoff` | the top's hand-off views of one revision (`HANDOFF_REVISION=base` or `eco`) |
+| `make handoff` | the top's hand-off views of one revision (`HANDOFF_REVISION=base` or `eco`), after its sign-off run, and their checks |
 | `make equiv` | equivalence of each level's last layout netlist with the RTL |
 | `make sim-top sim-bank` | the testbenches in the simulator |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
