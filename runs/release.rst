@@ -116,7 +116,8 @@ CI
 ==
 
 ``.ci/run`` in a fresh clone of commit ``2d5597a``, with an empty home
-folder, passed in 42 minutes beside the release run. The hand-off is not
+folder, passed in 42 minutes beside the release run, and in a fresh clone
+of ``cfe940c`` (these records) in 37 minutes alone. The hand-off is not
 part of CI.
 
 Not checked

@@ -32,7 +32,8 @@ within the release run (`runs/release.rst`, section Release 1.0.1). A whole
 release from a fresh clone of `d69e1f9` has not been run. CI (`make ci`,
 which includes the ECO stage, its equivalence and the frozen list check)
 passed on a fresh clone of commit `2d5597a` with an empty home folder in 42
-minutes, beside the release run.
+minutes, beside the release run, and on commit `cfe940c` in 37 minutes
+alone.
 
 Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
 
