@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 # the scripts that those stages read.
 BACKEND_LIB := flow/lib/corners.tcl flow/lib/markers.tcl flow/lib/run_cts.tcl flow/lib/run_global_route.tcl \
   flow/lib/run_route.tcl flow/lib/run_final.tcl flow/lib/run_views.tcl flow/lib/run_loop.tcl \
-  flow/lib/hold_trim.tcl
+  flow/lib/hold_trim.tcl flow/lib/route_repair.tcl
 FLOW_LIB := $(filter-out $(BACKEND_LIB),$(FLOW_LIB))
 level_scripts = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/trunk.tcl,$(wildcard flow/$(1)/*.tcl))
 backend_scripts = flow/lib/common.tcl flow/lib/corners.tcl flow/$(1)/setup.tcl \
@@ -39,7 +39,7 @@ $(addprefix global-route-,$(LEVELS)): global-route-%: cts-%
 	$(call stage,$(BUILD)/$*/grt.odb,$(call route_inputs,$*),$(PNR_THREADS),$(call backend_command,$*,flow/lib/run_global_route.tcl,$(BUILD)/$*/grt.log))
 
 $(addprefix route-,$(LEVELS)): route-%: global-route-%
-	$(call stage,$(BUILD)/$*/route.odb,$(BUILD)/$*/grt.odb.sha256 flow/lib/run_route.tcl flow/lib/markers.tcl flow/lib/eco.tcl flow/lib/hold_trim.tcl $(call backend_scripts,$*),$(PNR_THREADS),$(call backend_command,$*,flow/lib/run_route.tcl,$(BUILD)/$*/route.log))
+	$(call stage,$(BUILD)/$*/route.odb,$(BUILD)/$*/grt.odb.sha256 flow/lib/run_route.tcl flow/lib/markers.tcl flow/lib/eco.tcl flow/lib/hold_trim.tcl flow/lib/route_repair.tcl $(call backend_scripts,$*),$(PNR_THREADS),$(call backend_command,$*,flow/lib/run_route.tcl,$(BUILD)/$*/route.log))
 
 # FINAL DATABASE
 # Fill, the DEF that sign-off reads, the extracted netlist and the GDS.

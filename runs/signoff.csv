@@ -11,7 +11,7 @@ atcam,hold_slack_ns,0.010089
 atcam,max_delays_ns,0.709
 atcam,period_ns,0.709
 atcam,power_mw,914.516
-atcam,setup_slack_ns,0.000342
+atcam,setup_slack_ns,0.019561
 atcam,synth_cells,9202
 atcam,timed_endpoints,19899
 atcam,wire_length_um,600844
@@ -27,7 +27,7 @@ atcam-eco,hold_slack_ns,0.010089
 atcam-eco,max_delays_ns,0.709
 atcam-eco,period_ns,0.709
 atcam-eco,power_mw,914.111
-atcam-eco,setup_slack_ns,0.000342
+atcam-eco,setup_slack_ns,0.019561
 atcam-eco,synth_cells,9202
 atcam-eco,timed_endpoints,19899
 atcam-eco,wire_length_um,600839

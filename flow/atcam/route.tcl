@@ -37,3 +37,14 @@ set hold_trim_margin 25
 # stop the timing check at the scan input. The delay cells on every path
 # into an endpoint with less than 50 ps of setup slack are sized down too.
 set hold_trim_setup_below 50
+
+# The placement after the clk pin move left the insert bus between columns
+# 1 and 0 at +1.5 ps of setup on the routed wires (+0.3 ps in sign-off): its
+# launching column is clocked about 117 ps after the capturing one, and the
+# repairs on global-route wires had stopped at -31 ps there. After routing,
+# the gates into every endpoint under 50 ps of setup are sized to 50 ps: the
+# level's 20 ps margin, and 30 ps for the router's extraction, which read
+# the bus from column 3 to column 2 that much faster than sign-off's (18 ps
+# on the launching column's clock trunk, 10 ps on one long data wire). With
+# a limit of 20 ps, sign-off read +12.9 ps there.
+set setup_repair_below 50

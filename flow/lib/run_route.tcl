@@ -65,6 +65,25 @@ if {[info exists hold_trim_ports]} {
   global_route -end_incremental
   route_touched_nets $wire_state trim
 }
+
+# SETUP REPAIR ON ROUTED WIRES
+# A level that sets setup_repair_below has the gates on the paths into every
+# endpoint short of that setup slack, on the extracted wires, sized up to it
+# by the timing repair, and the touched nets routed again. Only the changed
+# cells move.
+if {[info exists setup_repair_below]} {
+  source flow/lib/eco.tcl
+  source flow/lib/route_repair.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/route_setup.spef
+  read_spef $build_dir/route_setup.spef
+  read_timing_after_tree
+  read_spef $build_dir/route_setup.spef
+  report_timing_summary route_before_setup_repair
+  set wire_state [net_state]
+  repair_short_endpoints $setup_repair_below
+  route_touched_nets $wire_state setup
+}
 check_antennas -report_file $build_dir/reports/route_antenna.rpt
 
 save_stage route
