@@ -11,15 +11,17 @@ what the chip needs to place, clock, reset, test and power the block, with
 each figure's source. The ports, registers and ordering rules are those of
 the interface document, and the design itself is in the design plan.
 
-Every figure below was measured on the layouts of the last sign-off runs:
-the top's eighth run (run record Top level sign-off, section Eighth run),
-the bank's fourth run (run record Bank sign-off runs, section Fourth run)
-and the rule store's run on its 340 x 116 um outline (run record Rule store
-sign-off runs, section Outline at 64%). The hand-off views are built from
-the same databases, which release 1.0.1 built again with the same GDS. The
-top's eighth run passed every check except the record of its figures, since
-its setup slack and cell area had moved, and the figures were recorded
-again after it.
+Every figure below was measured on the layouts that release 1.0.1 hands
+off: the top's ninth layout (run record Top level sign-off, section Ninth
+run), the bank's fourth run (run record Bank sign-off runs, section Fourth
+run) and the rule store's run on its 340 x 116 um outline (run record Rule
+store sign-off runs, section Outline at 64%). The top's figures are those
+of its whole sign-off run within the release run of 1.0.1 (release
+record, section Release 1.0.1), and the hand-off views are those that the
+release run built. The ninth layout differs from the eighth only in
+56 data-path cells that the route stage sized after routing: the placement
+and the clock tree are the eighth's, so the clock figures below are the
+same on both.
 
 Outline and pins
 ================
@@ -146,23 +148,23 @@ In ``func`` every ``scan_out`` pin is an AND of its chain's end with
 
 The reference at the top's port registers was 502.2 ps at SS, 375.8 ps at
 TT and 303.8 ps at FF after the ``clk`` pin (sign-off's report of the top's
-eighth run). The budgets hold as written when the chip's tree clocks the
+ninth layout). The budgets hold as written when the chip's tree clocks the
 neighbouring registers at that arrival, that is, balanced to the block's
 insertion delay rather than to the ``clk`` pin.
 
 Timed flat across the whole hierarchy, against the hierarchy's mean arrival
-rather than the top's port registers, the block keeps +1.5 ps of setup at
-SS and +8.2 ps of hold at FF (``make flat-timing`` on the top's eighth
-layout). The worst path is the insert bus from column 1 to column 0, which
-is also the worst in the top's own run (+0.3 ps with sign-off's
-extraction).
+rather than the top's port registers, the block keeps +23.2 ps of setup at
+SS and +8.2 ps of hold at FF (``make flat-timing`` on the top's ninth
+layout, in the release run). The worst setup path is a bank's memory read
+into its way-hit register. The top's own worst, the insert mask bus from
+column 3 to column 2, meets setup by +19.6 ps in its sign-off run.
 
 Clock insertion delay
 =====================
 
 The chip's tree balances the block by its insertion delay from the ``clk``
 pin. The figures below come from the clock report (``make clock-report``)
-on the top's eighth layout (run record Top level sign-off, section Eighth
+on the top's ninth layout (run record Top level sign-off, section Ninth
 run) and the partitions' layouts of release 1.0, with the router's
 extraction, over the clock pins of all 62,342 registers of the hierarchy in
 ``func``. The latest arrivals (571.0 ps at SS) are the top's insert bus
@@ -207,7 +209,7 @@ is O's. No early branch for K0 or O is built.
 The hand-off timing models carry the insertion delay in their clock tree
 arcs and their clock-to-output arcs (``make check-handoff``). The figures
 below are those of the functional models in the hand-off of the top's
-eighth layout with sign-off's extraction, at the tables' first index (no
+ninth layout with sign-off's extraction, at the tables' first index (no
 slew at ``clk``, no load beyond the pin):
 
 .. list-table::
@@ -220,17 +222,17 @@ slew at ``clk``, no load beyond the pin):
      - ``ring_clk`` to outputs (ps)
    * - SS
      - 430.8 to 590.7
-     - 632.3 to 774.5
+     - 632.3 to 755.6
      - 54.5 to 207.8
      - 306.3 to 426.1
    * - TT
      - 324.2 to 452.7
-     - 460.5 to 553.5
+     - 460.6 to 542.5
      - 40.8 to 153.1
      - 207.3 to 282.9
    * - FF
      - 250.7 to 374.8
-     - 360.5 to 425.7
+     - 360.5 to 419.7
      - 33.0 to 122.7
      - 151.5 to 203.4
 
@@ -393,7 +395,7 @@ memory is taken to draw 2.5 mW (``ram_1r1w_128x64``) or 4.0 mW
      - 1.02% (at ``u_bank0``)
      - 1.25% (at ``u_rstore``)
      - 1.5%
-     - top, eighth run
+     - top, ninth layout
    * - bank
      - 1.15%
      - 1.13%
@@ -418,7 +420,7 @@ memory is taken to draw 2.5 mW (``ram_1r1w_128x64``) or 4.0 mW
 The sums add each level's worst point, which is the pessimistic reading.
 The per-rail figures are from each run's sign-off report, and the run
 records give the worst rail (1.25%, 1.15% and 0.50%). The block draws
-914.6 mW with its partitions in the top's eighth run. The bank's own run
+914.6 mW with its partitions in the top's ninth layout. The bank's own run
 gives 191.7 mW and the rule store's 136.2 mW. Sign-off does not judge current density, and
 the kit's technology LEF sets no limit for it.
 
@@ -428,7 +430,7 @@ Threshold voltage mix
 Cells are RVT by default, with LVT and SLVT on critical paths, and SLVT
 stays at or below 28% of the logic cells at each level. The shares below
 are those of ``make check-vt`` on the routed layouts above (taps, fill and
-macros not counted), the top's from its eighth run.
+macros not counted), the top's from its ninth layout.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +441,10 @@ macros not counted), the top's from its eighth run.
      - RVT
      - SLVT share
    * - top
-     - 5,546
-     - 5,904
-     - 14,531
-     - 21.3%
+     - 5,572
+     - 5,891
+     - 14,518
+     - 21.4%
    * - bank (each)
      - 2,323
      - 5,620
@@ -579,8 +581,8 @@ extraction and the mode's constraints with the helper, and writes them
 back with ``write_sdc``. Each budget then names the register clock pin
 that the helper chose as its ``-reference_pin``, as sign-off's own session
 does. The pin differs by corner, so each mode has a file per corner. In
-the hand-off of the top's eighth layout both modes name these pins, the
-same as sign-off's eighth run:
+the hand-off of the top's ninth layout both modes name these pins, the
+same as sign-off's run of that layout (and as on the eighth):
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +611,8 @@ same as sign-off's eighth run:
   own session of the same mode and corner read, taken from the run's
   timing script. Sign-off's run of the seventh layout read copies of the
   kit's sequential files without the condition on the clock gates' ``CLK``
-  to ``GCLK`` fall arc, and its run of the eighth read the kit's own files.
-  On the seventh layout, the kit's own files left the registers behind the
+  to ``GCLK`` fall arc, and its runs of the eighth and ninth read the
+  kit's own files. On the seventh layout, the kit's own files left the registers behind the
   clock gates unclocked in ``shift`` in OpenSTA, so that the key input
   registers lost their setup check and the ``ring_clk`` reference moved by
   121.9 ps at SS. The chip's timing must clock through the gates in
@@ -637,7 +639,7 @@ table has no figure, when a view or sign-off's report is missing, when a
 view names a path of this machine, when an SDC still calls the helper, and
 when sign-off's run read another top DEF than the views. The full table is
 ``work/port_slacks.txt`` beside the views. In the hand-off of the top's
-eighth layout, against sign-off's eighth run of the top:
+ninth layout, against sign-off's run of the top in the release run:
 
 .. list-table::
    :header-rows: 1

@@ -2,11 +2,137 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit ``d69e1f9``. Its layouts and sign-off runs were made
-by one ``make release SIGNOFF_WHOLE_JOBS=8`` in a fresh clone of commit
-``2d5597a`` with an empty ``build/``, from 04:27 to 06:46
-(139 minutes of wall time, beside a CI run for the first 42). The
-two commits differ only in the hand-off scripts.
+Release 1.0.1 is commit ``c00e0a7``. Its layouts and sign-off runs were made
+by one ``make release SIGNOFF_WHOLE_JOBS=8`` in a fresh clone of that
+commit with an empty ``build/``, from 09:11 to 11:44 (153 minutes of wall
+time, alone on the machine). The make run ended with exit status 0: every
+sign-off run, own check and hand-off step passed. Since the first run of
+1.0.1 below, the hand-off reads the Liberty list of sign-off's own session
+(``d69e1f9``), and the top's route stage repairs setup on the routed wires
+(``c00e0a7``; ``top_signoff.rst``, section Ninth run).
+
+Verdicts
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run compared its figures with ``runs/signoff.csv`` (record passes at
+every level), and ``signoff/pending`` was empty. The ECO bank's frozen
+check (6 items) holds the generated list of 29 cells, and the ECO top's
+(5 items) holds the base top's routed layout with no except.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Static drop
+     - Cell area (um2)
+     - Power (mW)
+   * - ``atcam_bank``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,844
+     - 191.7
+   * - ``atcam_rstore``
+     - +47.8
+     - +9.1
+     - 0.50%
+     - 1,025.8
+     - 136.2
+   * - ``atcam``
+     - +19.6
+     - +10.1
+     - 1.25%
+     - 3,302.2
+     - 914.6
+   * - ``atcam_bank-eco``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,847
+     - 191.6
+   * - ``atcam-eco``
+     - +19.6
+     - +10.1
+     - 1.25%
+     - 3,302.2
+     - 914.2
+
+Own checks
+==========
+
+.. code-block:: text
+
+   PASS         pins inside outline         252 of 252 inside
+   PASS  atcam SLVT share 21.4% (at most 28%): 5572 SLVT, 5891 LVT, 14518 RVT of 25981 logic cells
+   PASS  scan_in[15]: 898 flops, the pattern returns after 898 cycles (4199 bits compared)
+   every bad input was caught
+   func   slow   setup  design                  23.2         0.0
+   func   fast   hold   design                   8.2         0.0
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   HAND-OFF CHECK PASS                                             (base, both modes' models)
+   func   slow      428 ports  max difference 0.00 ps             (base)
+   shift  slow      464 ports  max difference 0.00 ps             (base)
+   HAND-OFF TIMING CHECK PASS                                      (base)
+   PASS  frozen except list signoff/atcam_bank_eco.frozen.toml matches the ECO build: 29 instances (23 removed, 5 moved, 1 clock tree)
+   the ECO checks reject all three bad cases
+   the rule store is the same in both revisions (6 sources)
+   func   slow   setup  design                  23.2         0.0    (ECO hierarchy)
+   func   fast   hold   design                   8.2         0.0    (ECO hierarchy)
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   HAND-OFF CHECK PASS                                             (ECO, both modes' models)
+   func   slow      428 ports  max difference 0.00 ps             (ECO)
+   shift  slow      464 ports  max difference 0.00 ps             (ECO)
+   HAND-OFF TIMING CHECK PASS                                      (ECO)
+
+The base's checks were ``check-floorplan``, ``check-vt``, ``check-scan``,
+``check-selftest``, ``sim-xcheck``, ``flat-timing`` and ``clock-report``;
+the ECO's were ``check-eco``, ``check-eco-frozen``, ``check-eco-selftest``,
+``check-eco-rstore``, ``flat-timing-eco`` and ``clock-report-eco``. The
+hand-off checks of both revisions match sign-off's slack at every port to
+0.00 ps at SS, TT and FF in both modes (427 to 464 ports a table). The
+flat worst setup path is a bank's memory read; the top's own worst is the
+insert mask bus from column 3 to column 2 (+19.6 ps).
+
+The top's layout is the ninth (``top_signoff.rst``): its DEF has the same
+SHA-256 as in the build where it was first made, and the partitions' DEF
+and GDS are those of release 1.0.
+
+CI
+==
+
+``.ci/run`` runs in a fresh clone of the commit that adds these records,
+with an empty home folder, after the release run; its result is added
+here. The hand-off is not part of CI.
+
+Not checked
+===========
+
+- Sign-off's DRC ran on a sample of windows at each level, as in every run.
+- The memories' timing views are typical only, so every slack through a
+  memory is an estimate.
+
+========================================
+Release 1.0.1, first run (``2d5597a``)
+========================================
+
+This run was first meant as release 1.0.1. It was one ``make release
+SIGNOFF_WHOLE_JOBS=8`` in a fresh clone of commit ``2d5597a`` with an empty
+``build/``, from 04:27 to 06:46 (139 minutes of wall time, beside a CI run
+for the first 42). The top's layout was then the eighth, which met setup
+by 0.3 ps, and commit ``d69e1f9`` changed the hand-off scripts after it.
+The release is the run of ``c00e0a7`` above.
 
 In that run the base hand-off stopped before its check. Its constraint
 session looked for sign-off's copies of the kit's sequential Liberty, which
@@ -17,8 +143,7 @@ clone while the ECO sign-off runs went on, and ``make handoff
 HANDOFF_REVISION=base`` was run again in the same build (6 minutes), which
 passed. The release run's own ECO hand-off ran later with that commit. The
 make run therefore ended with exit status 2, from the base hand-off alone,
-and every other step passed. A whole release from a fresh clone of
-``d69e1f9`` has not been run.
+and every other step passed.
 
 Verdicts
 ========
@@ -123,7 +248,6 @@ part of CI.
 Not checked
 ===========
 
-- A whole ``make release`` from a fresh clone of ``d69e1f9``.
 - Sign-off's DRC ran on a sample of windows at each level, as in every run.
 - The memories' timing views are typical only, so every slack through a
   memory is an estimate.

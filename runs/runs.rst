@@ -392,7 +392,7 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,302
      - ``top_signoff.rst``
-   * - release 1.0.1, bank
+   * - release 1.0.1 first run (``2d5597a``), bank
      - ``atcam_bank``
      - sign-off (PASS, release bars)
      - +26.2
@@ -402,7 +402,7 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 8,844
      - ``release.rst``
-   * - release 1.0.1, rule store
+   * - release 1.0.1 first run (``2d5597a``), rule store
      - ``atcam_rstore``
      - sign-off (PASS, release bars)
      - +47.8
@@ -412,7 +412,7 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 1,026
      - ``release.rst``
-   * - release 1.0.1, top
+   * - release 1.0.1 first run (``2d5597a``), top
      - ``atcam``
      - sign-off (PASS, release bars)
      - +0.3
@@ -422,7 +422,7 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,302
      - ``release.rst``
-   * - release 1.0.1, bank ECO
+   * - release 1.0.1 first run (``2d5597a``), bank ECO
      - ``atcam_bank``
      - sign-off (PASS, release bars)
      - +26.2
@@ -432,10 +432,100 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 8,847
      - ``release.rst``
-   * - release 1.0.1, top ECO
+   * - release 1.0.1 first run (``2d5597a``), top ECO
      - ``atcam``
      - sign-off (PASS, release bars)
      - +0.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,302
+     - ``release.rst``
+   * - top, setup repair on routed wires at 20 ps
+     - ``atcam``
+     - final (router)
+     - +20.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, slack check after the 20 ps repair
+     - ``atcam``
+     - sign-off (slack only)
+     - +12.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, setup repair on routed wires at 50 ps
+     - ``atcam``
+     - final (router)
+     - +47.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - top, sign-off 9 (slack only, recorded)
+     - ``atcam``
+     - sign-off (slack only)
+     - +19.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - ``top_signoff.rst``
+   * - release 1.0.1 (``c00e0a7``), bank
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,844
+     - ``release.rst``
+   * - release 1.0.1 (``c00e0a7``), rule store
+     - ``atcam_rstore``
+     - sign-off (PASS, release bars)
+     - +47.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,026
+     - ``release.rst``
+   * - release 1.0.1 (``c00e0a7``), top
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +19.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,302
+     - ``release.rst``
+   * - release 1.0.1 (``c00e0a7``), bank ECO
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,847
+     - ``release.rst``
+   * - release 1.0.1 (``c00e0a7``), top ECO
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +19.6
      - 0
      - +10.1
      - 0

@@ -2,13 +2,15 @@
 Top level sign-off
 ====================
 
-Five whole runs of ``signoff run signoff/atcam.toml`` were made on the
-routed top, each after the fixes that the one before called for. In runs 1
-to 4 the partitions' layouts did not change (their ``final.gds`` and
-``final.def`` kept the same SHA-256), so their own sign-off runs still
-stood, except that the rule store's bench is the top's, and it was run
-again after the top's RTL changed (SIGNOFF PASS, 28 checks). Before run 5
-both partitions were routed again and passed new whole runs.
+Runs 1 to 5 were whole runs of ``signoff run signoff/atcam.toml`` on the
+routed top, each after the fixes that the one before called for; the
+sections after them follow the top's later layouts, up to the ninth, which
+release 1.0.1 hands off. In runs 1 to 4 the partitions' layouts did not
+change (their ``final.gds`` and ``final.def`` kept the same SHA-256), so
+their own sign-off runs still stood, except that the rule store's bench is
+the top's, and it was run again after the top's RTL changed (SIGNOFF PASS,
+28 checks). Before run 5 both partitions were routed again and passed new
+whole runs.
 
 Run 1
 =====
@@ -414,3 +416,104 @@ delay cell, whose long wire the new placement made longer. It meets setup
 by 0.3 ps. The area grew 2.5% with the wider buffers. The clock report, the
 floorplan check, the SLVT share (21.3%) and the scan shift simulation of
 the top's own chains pass on this layout.
+
+Ninth run: setup repair on the routed wires
+===========================================
+
+The eighth run met setup by 0.3 ps. Its worst path, the insert bus from
+column 1 to column 0 (``west_ins_value[69]``), is register to register
+with eleven buffers on the wire. Its launching register is clocked
+117 ps after the capturing one, since the two columns' gated branches sit
+on trunk chains of different depth. The repairs on global-route wires had
+stopped at -30.7 ps on that path, and detailed routing then brought it to
++1.5 ps at the router.
+
+The route stage of a level that sets ``setup_repair_below`` now extracts
+the routed wires, opens only the gates in the fan-in of every endpoint
+below that setup slack (registers and clock cells stay fenced), sizes them
+with the timing repair to the same slack, legalizes the changed cells
+alone and routes the touched nets again (``flow/lib/route_repair.tcl``).
+The placement, the clock tree and the partitions do not change: the
+partitions' DEF and GDS kept their SHA-256.
+
+A first run at 20 ps, the top's setup margin, changed 9 cells on 3
+endpoints and gave +20.3 ps at the router but +12.9 ps in sign-off's slack
+check (``--only slack``). Its worst path there was the insert mask bus from
+column 3 to column 2, which the router read at +43.1 ps. Timed in one
+session with each extraction, the path was 30.1 ps slower with sign-off's:
+the launching clock arrives 18.5 ps later (the trunk's chain to column 3
+on M5 and above), the data 16.3 ps later (10.4 ps of it on one long wire)
+and the capturing clock 4.7 ps later. The top therefore sets 50 ps, its
+margin and that gap. On 27 endpoints, 61 resizings (19 up, 3 down, 39
+threshold swaps) left 56 cells changed, none moved, and detailed routing
+ended clean.
+
+.. code-block:: text
+
+   setup repair: 27 endpoints below 50 ps, 370 cells in their fan-in
+   [INFO RSZ-0051] Resized 61 instances: 19 up, 0 up match, 3 down, 39 VT
+   setup repair: 56 cells changed
+
+Both tops' slack figures were recorded again with ``--only slack
+--record`` on this layout. The whole run of the top in the release run of
+commit ``c00e0a7`` (``release.rst``, section Release 1.0.1) then gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 441 s
+   PASS  ir           2 of 2 items passed, 743 s
+   PASS  drc          3 of 3 items passed, 1676 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atcam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eighth run
+     - First repair (20 ps)
+     - Ninth run (50 ps)
+   * - Router setup slack (ps)
+     - +1.5
+     - +20.3
+     - +47.0
+   * - Sign-off setup slack (ps)
+     - +0.3
+     - +12.9 (slack check only)
+     - +19.6
+   * - Sign-off hold slack (ps)
+     - +10.1
+     - +10.1 (slack check only)
+     - +10.1
+   * - Flat setup slack at SS (ps)
+     - +1.5
+     -
+     - +23.2
+   * - Flat hold slack at FF (ps)
+     - +8.2
+     -
+     - +8.2
+   * - Static drop (VDD, VSS)
+     - 1.02%, 1.25%
+     -
+     - 1.02%, 1.25%
+   * - Top's cell area (um2)
+     - 3,301.9
+     -
+     - 3,302.2
+   * - Power (mW)
+     - 914.6
+     -
+     - 914.6
+   * - SLVT share of the top
+     - 21.3%
+     - 21.4%
+     - 21.4%
+
+The worst path in sign-off is now the insert mask bus from column 3 to
+column 2 (``g_column[3].u_column.west_ins_mask[101]`` to
+``g_column[2].u_column.west_ins_mask[101]``) at +19.6 ps; hold is unchanged
+at +10.1 ps. The 30 ps allowance for the router's extraction was measured
+on this one layout. A layout whose long wires or trunk chains differ may
+need another figure, and the route stage cannot see sign-off's extraction
+to check it.

@@ -19,21 +19,18 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-Release 1.0.1 is commit `d69e1f9`; the commits after it add only run
+Release 1.0.1 is commit `c00e0a7`; the commits after it add only run
 records and documents. Both revisions are signed off at every level: one
-`make release SIGNOFF_WHOLE_JOBS=8` from a fresh clone of commit `2d5597a`,
-with an empty `build/`, built both revisions to GDS and ended in SIGNOFF
-PASS with the release bars at `atcam_bank`, `atcam_rstore` and `atcam`
-(base) and at `atcam_bank-eco` and `atcam-eco` (ECO), with `signoff/pending`
-empty and every own check passing except the base hand-off, which stopped
-on a Liberty path. Commit `d69e1f9` changes only the hand-off scripts. With
-it, the base hand-off passed on the same build and the ECO hand-off passed
-within the release run (`runs/release.rst`, section Release 1.0.1). A whole
-release from a fresh clone of `d69e1f9` has not been run. CI (`make ci`,
-which includes the ECO stage, its equivalence and the frozen list check)
-passed on a fresh clone of commit `2d5597a` with an empty home folder in 42
-minutes, beside the release run, and on commit `cfe940c` in 37 minutes
-alone.
+`make release SIGNOFF_WHOLE_JOBS=8` from a fresh clone of `c00e0a7`, with
+an empty `build/`, built both revisions to GDS and ended in SIGNOFF PASS
+with the release bars at `atcam_bank`, `atcam_rstore` and `atcam` (base)
+and at `atcam_bank-eco` and `atcam-eco` (ECO), with `signoff/pending` empty,
+every own check and both revisions' hand-off checks passing, and exit
+status 0, in 153 minutes (`runs/release.rst`, section Release 1.0.1). An
+earlier release run of commit `2d5597a` is kept there too.
+CI (`make ci`, which includes the ECO stage, its equivalence and the
+frozen list check) runs on a fresh clone of the records' commit with an
+empty home folder; its result is added here.
 
 Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
 
@@ -42,6 +39,11 @@ Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
   routed again (the partitions' DEF and GDS are unchanged), and its delay
   cell trim now also takes the paths into endpoints with under 50 ps of
   setup slack (`runs/top_signoff.rst`, section Eighth run).
+- After routing, the top's route stage sizes the gates on the paths into
+  every endpoint under 50 ps of setup on the extracted wires (56 cells,
+  none moved, clock tree and placement unchanged). The top's sign-off setup
+  slack went from +0.3 ps to +19.6 ps (`runs/top_signoff.rst`, section
+  Ninth run).
 - The hand-off constraints stand alone: each mode's SDC is written at each
   corner with the port budgets' reference resolved into a register clock
   pin, the hand-off SPEF is sign-off's extraction, and `make check-handoff`
@@ -61,8 +63,8 @@ Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
 `make signoff` takes four jobs per sign-off run by default
 (`SIGNOFF_WHOLE_JOBS`, set on the command line). From a fresh clone of
 `9232e11` with the default it took 241 minutes; release 1.0 took 147
-minutes at eight jobs, and the run of release 1.0.1 139 minutes at eight
-jobs beside a CI run.
+minutes at eight jobs, and release 1.0.1 153 minutes at eight jobs (its
+first run, of `2d5597a`, 139 minutes beside a CI run).
 
 The two revisions differ only in the bank's allocator:
 
@@ -89,7 +91,7 @@ Figures are those of the release run unless a run record is named.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +0.3 ps (top); flat +1.5 ps | +26.2 ps (bank), +0.3 ps (top); flat +1.5 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +19.6 ps (top); flat +23.2 ps | +26.2 ps (bank), +19.6 ps (top); flat +23.2 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
 | Hold at FF | met | +7.2 ps (bank), +9.1 ps (rule store), +10.1 ps (top); flat +8.2 ps | +7.2 ps (bank), +10.1 ps (top); flat +8.2 ps | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | 13 cycles | sign-off bench |
 | Searches per key, migration included | 100% | 100% | 100% | sign-off bench |
@@ -97,7 +99,7 @@ Figures are those of the release run unless a run record is named.
 | Insert loop setup slack, routed bank | 50 ps or more | +91.8 ps (sign-off's extraction), +80.2 ps (the router's) | +107.8 ps, +96.8 ps | `doc/insert_loop.rst` |
 | ECO cells added or resized per bank | 400 or less each | | 49 added, 91 resized | `runs/eco_bank.rst` |
 | ECO instances moved | 3% or less | | 5 (0.01%) | `runs/eco_bank.rst` |
-| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 21.3% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 21.4% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
 | Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.50% (rule store), 1.25% (top) | 1.15% (bank), 1.25% (top) | sign-off runs |
 | Starting utilization | bank 62%, rule store 64% | 62%, 63.8% (340 x 116 um) | same | `runs/floorplan.rst`, `runs/rstore_signoff.rst` |
 | Channels between partitions | 12 um or less | 10 um | same | `runs/floorplan.rst` |
@@ -110,11 +112,12 @@ every level's final netlist and extraction.
 
 ## Open items and known weaknesses
 
-- The top meets setup by 0.3 ps in sign-off (+1.5 ps at the router and in
-  flat timing). Its worst path is the insert bus from column 1 to column 0,
-  register to register, whose wire the placement after the `clk` pin move
-  made longer. The seventh layout met it by 45.0 ps. A repair of that bus
-  after routing was not tried.
+- The router's extraction reads some of the top's long wires faster than
+  sign-off's: the insert mask bus from column 3 to column 2 by 30 ps, most
+  of it on the launching column's clock trunk. The route stage's setup
+  repair allows for that with a fixed 30 ps over the top's 20 ps margin,
+  a figure measured on the ninth layout alone. The top meets setup by
+  +19.6 ps in sign-off, against +47.0 ps at the router.
 - The bank bench's random runs other than the crowd run draw some stimulus
   in an order that depends on the simulator, so one seed can give another
   run in the day-to-day simulator than in sign-off's.
@@ -124,7 +127,7 @@ every level's final netlist and extraction.
 - The hand-off Liberty models are nominal (the memories' derate is not in
   them). The hand-off constraints and their check read the cell Liberty
   that sign-off's own session read, which on the seventh layout were copies
-  of the kit's sequential files and on the eighth the kit's own. OpenSTA
+  of the kit's sequential files and on the eighth and ninth the kit's own. OpenSTA
   left the registers behind the clock gates unclocked in `shift` with the
   kit's own files on the seventh layout (`doc/integration.rst`, section
   Hand-off views).
