@@ -112,9 +112,9 @@ and GDS are those of release 1.0.
 CI
 ==
 
-``.ci/run`` runs in a fresh clone of the commit that adds these records,
-with an empty home folder, after the release run; its result is added
-here. The hand-off is not part of CI.
+``.ci/run`` in a fresh clone of commit ``4500a4e`` (these records, on
+``c00e0a7``), with an empty home folder, passed in 37 minutes after the
+release run, alone on the machine. The hand-off is not part of CI.
 
 Not checked
 ===========

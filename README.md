@@ -29,8 +29,8 @@ every own check and both revisions' hand-off checks passing, and exit
 status 0, in 153 minutes (`runs/release.rst`, section Release 1.0.1). An
 earlier release run of commit `2d5597a` is kept there too.
 CI (`make ci`, which includes the ECO stage, its equivalence and the
-frozen list check) runs on a fresh clone of the records' commit with an
-empty home folder; its result is added here.
+frozen list check) passed on a fresh clone of commit `4500a4e` (the release
+records) with an empty home folder in 37 minutes, after the release run.
 
 Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
 
