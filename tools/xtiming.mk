@@ -37,8 +37,8 @@ FLAT_SPEFS = atcam $(FLAT_SPEF_atcam) \
 FLAT_MEMORY_LIBS := views/ram_1r1w_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
 FLAT_TYPICAL_ONLY := ram_1r1w_128x64 fakeram_256x128
 
-xtiming_sdc = constraints/atcam_$(1).sdc
-xtiming_level_sdcs = $(foreach l,$(LEVELS),constraints/$(l)_$(1).sdc)
+xtiming_sdc = $(SDC_DIR)/atcam_$(1).sdc
+xtiming_level_sdcs = $(foreach l,$(LEVELS),$(SDC_DIR)/$(l)_$(1).sdc)
 
 # One session: $(1) script, $(2) step, $(3) mode, $(4) corner, $(5) report, $(6) log
 xtiming_command = env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=atcam FLAT_STEP=$(2) \
