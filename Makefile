@@ -1,7 +1,12 @@
 LEVELS := atcam_bank atcam_rstore atcam
 PARTITIONS := atcam_bank atcam_rstore
 
-BUILD := build
+# SPEED GRADE
+# Empty for the released 1.41 GHz grade; GRADE=1500 builds the 1.5 GHz grade
+# in a build folder of its own, from its own constraints and flow settings
+# (flow/grades.mk).
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -12,9 +17,10 @@ SHELL := /bin/bash
 # SOURCES
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-SDC_atcam_bank ?= constraints/atcam_bank_func.sdc
-SDC_atcam_rstore ?= constraints/atcam_rstore_func.sdc
-SDC_atcam ?= constraints/atcam_func.sdc
+SDC_DIR := constraints$(if $(GRADE),/$(GRADE))
+SDC_atcam_bank ?= $(SDC_DIR)/atcam_bank_func.sdc
+SDC_atcam_rstore ?= $(SDC_DIR)/atcam_rstore_func.sdc
+SDC_atcam ?= $(SDC_DIR)/atcam_func.sdc
 
 # Empty keeps the RTL default.
 STASH_ENTRIES ?=
@@ -137,6 +143,7 @@ include $(wildcard flow/backend.mk ci.mk)
 include eco/eco.mk
 include eco/layout.mk
 include flow/handoff.mk
+include flow/grades.mk
 
 # README PICTURE
 # The committed picture is a reduced copy of the top's routed layout picture.
@@ -158,13 +165,13 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: function $(addprefix function-,$(LEVELS))
 function: $(addprefix function-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function_$*
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function_$*
 
 # EARLY SIGN-OFF ON THE PLACED LEVELS
 .PHONY: early $(addprefix early-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: place-%
-	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/early_$*
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/early_$*
 
 # SIGN-OFF
 # Every level to GDS, the whole sign-off of each level one at a time (the
@@ -176,7 +183,7 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # release bars.
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff_whole = signoff run signoff/$(1).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+signoff_whole = signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 
 .PHONY: signoff release
 signoff:

@@ -1,0 +1,80 @@
+# SPEED GRADES
+# The released 1.41 GHz grade is built by the rules above as they stand, so
+# that its layouts stay those of release 1.0.1. Another grade (GRADE=1500)
+# runs the same rules in build/GRADE, from constraints/GRADE, and its stages
+# run each flow script through flow/grades/stage.tcl, which sources the
+# grade's own settings (flow/grades/GRADE/) after the flow's. The grade's
+# files join the stamps of the stages that read them.
+SIGNOFF_SUFFIX := $(if $(GRADE),_$(GRADE))
+SIGNOFF_OUT := build/signoff
+
+ifneq ($(GRADE),)
+GRADE_DIR := flow/grades/$(GRADE)
+ifeq ($(wildcard $(GRADE_DIR) $(SDC_DIR)),)
+$(error grade $(GRADE) has no $(GRADE_DIR) or $(SDC_DIR))
+endif
+GRADE_COMMON := flow/grades/stage.tcl $(wildcard $(GRADE_DIR)/lib/*.tcl)
+grade_later_scripts = $(wildcard $(addprefix $(GRADE_DIR)/$(1)/,clock.tcl trunk.tcl route.tcl))
+
+FLOW_LIB += $(GRADE_COMMON)
+level_scripts = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/trunk.tcl,$(wildcard flow/$(1)/*.tcl)) \
+  $(filter-out $(call grade_later_scripts,$(1)),$(wildcard $(GRADE_DIR)/$(1)/*.tcl))
+backend_scripts = flow/lib/common.tcl flow/lib/corners.tcl flow/$(1)/setup.tcl \
+  $(wildcard flow/$(1)/clock.tcl flow/$(1)/trunk.tcl flow/$(1)/route.tcl) \
+  $(GRADE_COMMON) $(wildcard $(GRADE_DIR)/$(1)/*.tcl)
+ECO_FLOW += $(GRADE_COMMON)
+
+$(eval pnr_command_flow = $(value pnr_command))
+pnr_command = env GRADE_DIR=$(GRADE_DIR) GRADE_STAGE=$(2) $(call pnr_command_flow,$(1),flow/grades/stage.tcl,$(3))
+
+ECO_FROZEN_LIST := signoff/atcam_bank_eco_$(GRADE).frozen.toml
+handoff_signoff_base := $(SIGNOFF_OUT)/atcam-$(GRADE)
+handoff_signoff_eco := $(SIGNOFF_OUT)/atcam-eco-$(GRADE)
+endif
+
+# THE RELEASED 1.41 GHZ LAYOUTS
+# Every 1.41 GHz level of both revisions must build release 1.0.1's final
+# DEF and GDS. The sums were recorded from a build of its commit; check-1410
+# compares all of them, and check-1410-ci those that the CI run builds.
+RELEASED_SUMS := runs/release_1.0.1.sums
+RELEASED_BUILD := build
+RELEASED_CI := $(foreach l,atcam_bank atcam_rstore atcam eco/atcam_bank,$(l)/final.def $(l)/final.gds)
+grade_sums = $(or $(PYTHON_EXE),python3) scripts/grade_sums.py
+
+.PHONY: check-1410 check-1410-ci check-1410-selftest grade-sums-record
+check-1410:
+	$(grade_sums) check --build $(RELEASED_BUILD) --sums $(RELEASED_SUMS)
+
+check-1410-ci:
+	$(grade_sums) check --build $(RELEASED_BUILD) --sums $(RELEASED_SUMS) --only $(RELEASED_CI)
+
+check-1410-selftest:
+	$(grade_sums) selftest
+
+# Only from a build of the release commit (RELEASED_COMMIT).
+grade-sums-record:
+	test -n "$(RELEASED_COMMIT)"
+	$(grade_sums) record --build $(RELEASED_BUILD) --commit $(RELEASED_COMMIT) --out $(RELEASED_SUMS)
+
+# ROUTER AGAINST SIGN-OFF
+# The router's setup slack at the 20 worst endpoints of a sign-off run
+# (CORRELATE_RUN, by default the level's whole run), on the final stage's
+# extraction and, to part extraction from timing, on sign-off's own.
+CORRELATE_LIMIT_PS ?= 2.0
+correlate_py = $(or $(PYTHON_EXE),python3) scripts/correlate.py
+signoff_level_name = $(1)$(if $(GRADE),-$(GRADE))
+correlate_run = $(or $(CORRELATE_RUN),$(SIGNOFF_OUT)/$(call signoff_level_name,$(1)))
+correlate_session = env CORRELATE_SPEF=$(2) CORRELATE_ENDPOINTS=$(BUILD)/$(1)/correlate/endpoints.txt \
+  CORRELATE_OUT=$(BUILD)/$(1)/correlate/$(3).tsv $(call pnr_command,$(1),flow/grades/correlate.tcl,$(BUILD)/$(1)/correlate/$(3).log)
+
+.PHONY: $(addprefix correlate-,$(LEVELS))
+$(addprefix correlate-,$(LEVELS)): correlate-%:
+	@rm -rf $(BUILD)/$*/correlate && mkdir -p $(BUILD)/$*/correlate
+	$(correlate_py) endpoints --run $(call correlate_run,$*) --out $(BUILD)/$*/correlate/endpoints.txt
+	$(call correlate_session,$*,$(BUILD)/$*/final.spef,router)
+	$(call correlate_session,$*,$(call correlate_run,$*)/parasitics/SS.spef,signoff_spef)
+	$(correlate_py) compare --run $(call correlate_run,$*) --router $(BUILD)/$*/correlate/signoff_spef.tsv \
+	  --limit $(CORRELATE_LIMIT_PS) > $(BUILD)/$*/correlate/signoff_spef.txt || true
+	@echo "on sign-off's extraction: $$(tail -n 2 $(BUILD)/$*/correlate/signoff_spef.txt | head -n 1)"
+	$(correlate_py) compare --run $(call correlate_run,$*) --router $(BUILD)/$*/correlate/router.tsv \
+	  --limit $(CORRELATE_LIMIT_PS) | tee $(BUILD)/$*/correlate/router.txt
