@@ -19,7 +19,7 @@ endef
 .PHONY: check-floorplan check-vt check-scan check-selftest
 
 check-floorplan:
-	$(call check_each,$(CHECK_PYTHON) scripts/check_floorplan.py $$level --build $(BUILD))
+	$(call check_each,$(CHECK_PYTHON) scripts/check_floorplan.py $$level --build $(BUILD) $(CHECK_FLOORPLAN_ARGS))
 
 # The synthesized netlist and the latest layout of each level.
 check-vt:

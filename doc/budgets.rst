@@ -215,3 +215,89 @@ limit, so the SDC check fails if the SDC gives less. The top's sign-off times
 the other side of every path against the partition's Liberty view. Every
 figure here comes from cell tables and the platform's wire figures rather than
 from a layout, so the budgets are estimates until both levels are routed.
+
+1.5 GHz grade
+=============
+
+The 1.5 GHz grade keeps the floorplan, the registers at the partition edges
+and every share above, and takes the budgets again by the same rule from the
+0.666 ns period: 646 ps remain after the 20 ps setup uncertainty, so each
+side loses about 21 ps against the 1.41 GHz budgets. The spread of the port
+registers' clock (5% of the period, 33 ps) stays counted as 35 ps in the
+top's shares. The grade's partition SDCs and sign-off configurations carry
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 12
+
+   * - Ports
+     - Direction
+     - Top share (ps)
+     - Partition share (ps)
+     - Left (ps)
+     - Budget (ps)
+   * - bank ``key_valid``, ``key_data``
+     - input
+     - 170
+     - 160
+     - 316
+     - 330
+   * - bank ``res_valid``, ``res_hit``, ``res_id``
+     - output
+     - 80
+     - 135
+     - 431
+     - 295
+   * - bank ``ins_*``, ``cfg_*``
+     - input
+     - 265
+     - 105
+     - 276
+     - 405
+   * - bank ``ack_*``, ``sts_*``
+     - output
+     - 235
+     - 135
+     - 276
+     - 375
+   * - bank ``rst_n``
+     - input
+     - 265
+     - 320
+     - 61
+     - 295
+   * - rule store ``cfg_*``
+     - input
+     - 265
+     - 325
+     - 56
+     - 295
+   * - rule store ``cmd_*``
+     - input
+     - 265
+     - 270
+     - 111
+     - 320
+   * - rule store ``ack_*``
+     - input
+     - 265
+     - 105
+     - 276
+     - 405
+   * - rule store ``ins_*``, ``sts_*``
+     - output
+     - 235
+     - 135
+     - 276
+     - 375
+   * - rule store ``rst_n``
+     - input
+     - 265
+     - 320
+     - 61
+     - 295
+
+The top's key input and result output delays are the neighbours' figures
+(285 ps and 320 ps) in both grades, so at 0.666 ns the top keeps 361 ps from
+the key pin to K0 and 326 ps from O to the result pin.

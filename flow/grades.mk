@@ -78,3 +78,34 @@ $(addprefix correlate-,$(LEVELS)): correlate-%:
 	@echo "on sign-off's extraction: $$(tail -n 2 $(BUILD)/$*/correlate/signoff_spef.txt | head -n 1)"
 	$(correlate_py) compare --run $(call correlate_run,$*) --router $(BUILD)/$*/correlate/router.tsv \
 	  --limit $(CORRELATE_LIMIT_PS) | tee $(BUILD)/$*/correlate/router.txt
+
+# PINS INSIDE THE OUTLINE
+# The 1.5 GHz grade's partitions keep their clk pins inside their outlines
+# (flow/grades/1500/lib/floorplan_procs.tcl), and its floorplan check holds
+# every level to that. The selftest shows the check failing on the 1.41 GHz
+# bank, whose clk pin reaches 0.12 um past its north edge.
+ifneq ($(GRADE),)
+CHECK_FLOORPLAN_ARGS := --pins-inside-outline
+endif
+
+.PHONY: check-pins-selftest
+check-pins-selftest:
+	@mkdir -p $(BUILD)
+	@if $(or $(CHECK_PYTHON),python3) scripts/check_floorplan.py atcam_bank --build $(RELEASED_BUILD) --pins-inside-outline \
+	  > $(BUILD)/pins_selftest.log 2>&1; then \
+	  echo "the floorplan check passed a bank whose clk pin lies past its outline"; exit 1; \
+	fi
+	@grep "pins inside outline" $(BUILD)/pins_selftest.log
+	@echo "the floorplan check rejects a pin past the outline"
+
+# BANK MEMORY CLOCKS
+# The memories' clock arrivals against their capture and launch registers,
+# and the slack on both sides of the memories, at SS and at FF.
+.PHONY: macro-clock-atcam_bank
+macro-clock-atcam_bank:
+	@mkdir -p $(BUILD)/atcam_bank/reports
+	for corner in slow fast; do \
+	  env CORNER=$$corner MACRO_CLOCK_REPORT=$(BUILD)/atcam_bank/reports/macro_clock_$$corner.rpt \
+	    $(call pnr_command,atcam_bank,flow/grades/macro_clock.tcl,$(BUILD)/atcam_bank/macro_clock_$$corner.log) || exit 1; \
+	done
+	cat $(BUILD)/atcam_bank/reports/macro_clock_slow.rpt $(BUILD)/atcam_bank/reports/macro_clock_fast.rpt

@@ -146,6 +146,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEF views, such as partitions'")
     parser.add_argument("--before-scan", action="store_true",
                         help="pass when the chains are not stitched yet")
+    parser.add_argument("--pins-inside-outline", action="store_true",
+                        help="hold every level's pins inside its outline, whatever the targets say")
     args = parser.parse_args()
 
     level = args.level
@@ -158,6 +160,8 @@ def main():
     try:
         with open(args.targets, "rb") as handle:
             targets = tomllib.load(handle)[level]
+        if args.pins_inside_outline:
+            targets["pins_inside_outline"] = True
         settings = flow_settings(setup_file)
         required, optional = lef_files(args.build)
         lef = defread.Lef(required + optional + args.lef)
