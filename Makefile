@@ -228,19 +228,37 @@ check-stage-selftest:
 	echo "stage check rejects every bad case"
 
 # CONTINUOUS INTEGRATION
-# The test command. It stops at the first failing step.
-.PHONY: ci
+# The test command. It stops at the first failing step. The function checks
+# run once, since both grades share the RTL and benches; then each grade's
+# layouts are built to detailed routing at full size, side by side, with
+# early sign-off, the project's layout checks, the ECO stage and both
+# equivalence proofs; last, the 1.41 GHz layouts are compared with release
+# 1.0.1's.
+.PHONY: ci ci-layout ci-grades
 ci:
 	$(MAKE) model-test
 	$(MAKE) sim-xcheck
 	$(MAKE) function
+	$(MAKE) check-stage-selftest check-1410-selftest
+	$(MAKE) ci-grades
+	$(MAKE) check-selftest check-pins-selftest check-eco-selftest
+	$(MAKE) check-1410-ci
+
+ci-grades:
+	$(MAKE) -j2 --output-sync=recurse ci-layout-1410 ci-layout-1500
+
+.PHONY: ci-layout-1410 ci-layout-1500
+ci-layout-1410:
+	$(MAKE) -j1 ci-layout GRADE=
+ci-layout-1500:
+	$(MAKE) -j1 ci-layout GRADE=1500
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-vt
-	$(MAKE) check-selftest
 	$(MAKE) layout-ci
 	$(MAKE) check-stage
-	$(MAKE) check-stage-selftest
 	$(MAKE) equiv EQUIV_STAGE=final
-	$(MAKE) eco-layout equiv-eco check-eco check-eco-frozen check-eco-selftest
+	$(MAKE) eco-layout equiv-eco check-eco check-eco-frozen
