@@ -5,7 +5,8 @@ Design review
 The plan was reviewed by reviewers who had no part in it and who worked
 concrete cases through it. The first review gave the findings R1 to R7
 (operation, limits and mode changes) and B1 to B4 (budgets). A second review
-of the detailed design gave the cases S1 to S6. Every fix below is in the
+of the detailed design gave the cases S1 to S6, and a review of the plan's
+1.5 GHz grade the cases G1 to G6. Every fix below is in the
 design plan and the interface document. The bench runs are those of the top
 testbench.
 
@@ -163,6 +164,70 @@ and routing are judged on the release 1.0 layouts (run record Release 1.0).
      - clock report on the routed hierarchy (insertion delay at SS, TT and
        FF); sign-off clocks and port budget checks at the top
        (``runs/top_signoff.rst``)
+
+   * - G1
+     - The ECO cell limit was read as two limits of 400, cells added and
+       cells resized, so an ECO that adds 250 cells and resizes 250 would
+       pass with 500 touched.
+     - serious
+     - One goal on cells added and resized together (an added cell has no
+       base cell to be resized against, so each counts once), at most 400,
+       in the ECO bank configuration of both grades, beside the 3% move
+       limit.
+     - goal ``cells_added_or_resized`` in ``signoff/atcam_bank_eco.toml``
+       and ``signoff/atcam_bank_eco_1500.toml``; the 1.5 GHz ECO bank has
+       194 (``runs/grade_1500.rst``)
+   * - G2
+     - A 1.5 GHz change to the one RTL or clock-tree script would build
+       another 1.41 GHz bank, and the 1.41 GHz ECO would be judged against
+       a base that was never signed off.
+     - serious
+     - The 1.41 GHz grade runs the flow's scripts as released; the 1.5 GHz
+       grade's differences are its own constraints and settings files
+       (``constraints/1500``, ``flow/grades/1500``), sourced after the
+       flow's. The grade needed no RTL change.
+     - ``make check-1410``: the final DEF and GDS of all twelve 1.41 GHz
+       layouts equal the sums recorded from a build of ``c00e0a7``
+       (``runs/release_1.0.1.sums``), in the sign-off run; CI compares the
+       eight it builds (``check-1410-ci``); ``check-1410-selftest`` fails on
+       a changed DEF, a moved GDS shape and a missing file
+   * - G3
+     - A register moved for timing was covered by vectors alone, which can
+       miss a search that reads a row in the cycle a new rule becomes valid.
+     - serious
+     - A change inside one stage is proved equal to the 1.0.1 RTL with
+       registers matched; one that moves a register needs a sequential
+       proof from reset. The 1.5 GHz grade closed by layout alone, so no
+       RTL change was made and no proof was needed.
+     - the grade's RTL is the 1.0.1 RTL (synthesis reads ``rtl/`` in both
+       grades); the locked testbench and sign-off's function checks of the
+       1.5 GHz levels
+   * - G4
+     - M7 is vertical and the top has no M8, so the insert bus cannot leave
+       the bands for M7: the 280 wires at double pitch would need about 560
+       M6 tracks against about 250.
+     - serious
+     - The bus stays on M2, M4 and M6 in the bands; band register
+       placement, repeater spacing and wide or spaced M6 remain the levers.
+       At 0.666 ns with sign-off's extraction in the route stage none was
+       needed: the repair on routed wires holds the bus, and the top's
+       worst path is the key input into K0.
+     - the top's 1.5 GHz run record (``runs/grade_1500.rst``), with the
+       worst insert-bus paths of both grades
+   * - G5
+     - At 0.666 ns the base insert loop would keep only +48.8 ps against
+       its 50 ps reserve for the ECO.
+     - minor
+     - The 1.5 GHz base loop must reach 50 ps on the routed base at SS with
+       sign-off's extraction.
+     - insert loop notes (``doc/insert_loop.rst``): +109.2 ps on the
+       1.5 GHz base bank, whose final extraction equals sign-off's
+   * - G6
+     - The name table had no ECO rule store level at 1.5 GHz.
+     - minor
+     - The rule store is the same in both revisions, as at 1.41 GHz.
+     - ``make check-eco-rstore GRADE=1500``: sources, DEF and GDS equal in
+       both revisions
 
 The reviews also checked these and found them sound: a full-region rehash in
 at most 531 cycles against 2,200, back-to-back inserts to one bucket, a search

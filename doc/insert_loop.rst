@@ -68,3 +68,43 @@ with sign-off's extraction was read on the extraction of the ECO bank's
 whole sign-off run in release 1.0 (``make eco-loop`` with ``ECO_LOOP_SPEF``
 naming that run's ``SS.spef``). An earlier run of single groups gave the
 same +107.8 ps, and the base bank's release run gives +91.8 ps as before.
+
+1.5 GHz grade
+=============
+
+The 1.5 GHz grade reads the loop in the same way on its own layouts, at the
+0.666 ns period, where the base loop must keep the same 50 ps reserve. Its
+final stage extracts with OpenROAD and the platform's rules and cut
+resistances, as sign-off does, so the router's figure is read on
+sign-off's extraction (``make eco-loop GRADE=1500``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 12 20
+
+   * - Level
+     - Layout
+     - Extraction
+     - Slack at SS (ps)
+     - Source
+   * - bank, base
+     - the 1.5 GHz routed bank (run 3)
+     - sign-off's rules, in the final stage
+     - +109.2
+     - run record 1.5 GHz grade, section ECO at 1.5 GHz
+   * - bank, ECO
+     - the 1.5 GHz routed ECO bank
+     - the same
+     - +103.1 (to the grant register +130.4)
+     - the same run record
+   * - top, rule store
+     - none
+     - none
+     - no loop
+     - the loop is inside the bank
+
+The 1.5 GHz base bank keeps the 50 ps reserve by 59.2 ps, more than the
+1.41 GHz base at its longer period, since the bank was placed, repaired
+and routed at 0.666 ns and the ECO's padding around the allocator kept its
+room. The ECO bank's worst loop path is 6.1 ps below the base's; the path
+to the grant register gains 21.2 ps.

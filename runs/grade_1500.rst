@@ -1,0 +1,167 @@
+=====================
+1.5 GHz grade: runs
+=====================
+
+The 1.5 GHz grade (``make ... GRADE=1500``) builds every level in
+``build/1500`` from its own constraints (``constraints/1500``, clk at
+666 ps and the partition budgets of the port budget notes, section
+"1.5 GHz grade") and the flow's scripts, with the grade's settings in
+``flow/grades/1500`` sourced after the flow's own. The first-order figures
+of the design plan (1.0.1 slack less 43 ps: bank -16.8 ps, rule store
++4.8 ps, top -23.4 ps, flat -19.8 ps) assumed the 1.41 GHz layouts timed at
+the shorter period; every run below placed, repaired and routed at
+0.666 ns from synthesis on.
+
+Slacks are in ps at SS with the 5% derates, setup over both modes. "Router"
+figures are the final stage's own timing; "sign-off" figures are those of
+``signoff run`` on the same layout.
+
+Run 1: the flow as released, cut resistances set
+================================================
+
+The first run kept the router's own extraction and gave each cut layer the
+platform's via resistance before it (the 1.41 GHz grade's extraction gives
+the cuts none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Router setup
+     - Router hold
+     - Sign-off setup (``--only slack``)
+     - Sign-off hold
+   * - bank
+     - +5.8
+     - +7.6
+     - +9.3
+     - +7.1
+   * - rule store
+     - +12.4
+     - +10.3
+     - +18.4
+     - +10.2
+
+The router was now pessimistic where in the 1.41 GHz grade it had been
+optimistic. On the rule store's 20 worst sign-off endpoints
+(``make correlate-atcam_rstore``), the router's timing on its own
+extraction lay from 7.5 ps below to 5.7 ps above sign-off's slack, and the
+check failed on 8 of the 20. The router's timer on sign-off's SPEF of the
+same layout agreed within 1.1 ps on 19 of them (one at 3.3 ps), so the
+difference was the extraction, not the timer.
+
+Run 2: OpenROAD's extraction in every stage
+===========================================
+
+Every extraction of the grade's stages is now OpenROAD's, of a DEF that the
+stage writes, with the platform's rules and cut resistances
+(``flow/grades/extract.tcl``; the tools notes say why). On the rule store
+the SPEF it wrote equalled sign-off's ``SS.spef`` but for the date line.
+Router setup: bank +9.1 ps, rule store +18.0 ps. The top, which takes its
+partitions' routed views, went from -47.9 ps after repair on global-route
+wires to +40.1 ps at the router after detailed routing and the repair on
+routed wires; sign-off's slack check gave +40.2 ps setup and +9.5 ps hold.
+
+Run 3: partition clk pins inside their outlines
+===============================================
+
+The partitions' floorplans centre the clk pin on the north edge, so that
+it reaches 0.12 um past the outline. The grade's floorplans find the
+overhang by query and place the pin inside (``pin clk: 0.000 um past the
+outline in x, 0.120 in y; moved inside`` in both partitions' floorplan
+logs), and the grade's floorplan check holds every level's pins inside.
+The change of one pin gave another placement and tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Router setup
+     - Router hold
+     - Worst path
+   * - bank
+     - +18.3
+     - +5.9
+     - ``ins_*`` input ports into the insert input register
+   * - rule store
+     - -3.4
+     - +9.9
+     - memory read (``u_ram12``) into ``u_mover.ins_value[44]``
+   * - top
+     - +16.1
+     - +11.1
+     - ``key_data[120]`` into ``u_key_dist.k0_data[120]``
+
+* The rule store now repairs setup on routed wires below 20 ps, as the top
+  does (``flow/grades/1500/atcam_rstore/route.tcl``): +15.9 ps.
+* The top's key input path carried four delay cells (260 ps) for hold. It
+  met setup at the top, but timing across the hierarchy
+  (``make flat-timing GRADE=1500``) missed it by 1.6 ps, because the mean
+  clock arrival, which the key input delay counts from, takes in the
+  partitions' registers there and lies 17.7 ps later. The delay cells on
+  the key inputs are now trimmed to a hold margin of 15 ps in place of 25
+  (``flow/grades/1500/atcam/route.tcl``). The top then gave +38.8 ps setup
+  and +11.1 ps hold at the router, and timing across the hierarchy +23.4 ps
+  setup at SS and +6.6 ps hold at FF.
+
+Bank memory clocks
+==================
+
+The design plan expected the bank's worst path to be the memory read into
+the way-hit register, with the memories clocked about 40 ps after the
+capture registers. ``make macro-clock-atcam_bank GRADE=1500`` on the run 3
+bank gives (router timing on sign-off's extraction):
+
+.. code-block:: text
+
+   corner slow, 17 memories
+   memory clock pins                     34 pins  mean   282.7  min   274.3  max   289.3 ps
+   way-hit registers (capture)            4 pins  mean   285.5  min   281.4  max   287.2 ps
+   fold and grant registers (launch)    137 pins  mean   276.4  min   271.3  max   278.4 ps
+   setup out of the memories:    36.0 ps  u_ways.b3_hit[2]$_DFF_P_/D
+   setup into the memories:     112.6 ps  u_ram3.u_macro/din0[45]
+   hold out of the memories:    148.8 ps  u_ways.b3_id[52]$_DFF_P_/D
+   hold into the memories:       76.9 ps  u_ram9.u_macro/addr1[1]
+   corner fast, 17 memories
+   memory clock pins                     34 pins  mean   167.2  min   162.6  max   170.3 ps
+   way-hit registers (capture)            4 pins  mean   168.7  min   165.6  max   169.9 ps
+   fold and grant registers (launch)    137 pins  mean   164.2  min   160.6  max   165.8 ps
+   setup out of the memories:   199.5 ps  u_ways.b3_hit[2]$_DFF_P_/D
+   setup into the memories:     342.6 ps  u_ram2.u_macro/din0[17]
+   hold out of the memories:    166.0 ps  u_ways.b3_id[53]$_DFF_P_/D
+   hold into the memories:       13.8 ps  u_ram0.u_macro/din0[0]
+
+At 0.666 ns the memories are clocked 2.8 ps before the way-hit registers,
+not 40 ps after, and the memory read meets setup by 36.0 ps, while the
+bank's worst path is the insert input ports (+18.3 ps). An earlier memory
+clock would move slack from the memory inputs (112.6 ps at SS) to the read,
+which does not bind, and would take hold out of the memories at FF
+(166.0 ps) for nothing. The grade therefore keeps the flow's tree for the
+memories; the schedule stays open as the first lever should the read bind
+in a later layout.
+
+ECO at 1.5 GHz
+==============
+
+``make eco-layout equiv-eco GRADE=1500`` runs the ECO stage of the 1.41 GHz
+grade on the 1.5 GHz routed bank, with the floorplan, macros, pins and
+clock tree frozen:
+
+.. code-block:: text
+
+   base instances, fill aside                                      56255
+   cells added                                                        65
+   cells resized                                                     129
+   added and resized                                                 194  at most 400
+   cells removed                                                      35
+   cells moved                                                        18  at most 1687 (3%)
+   insert loop slack, to the grant register (ps)        +109.2 -> +130.4
+   insert loop slack, worst path (ps)                   +109.2 -> +103.1  at least 0
+   worst setup slack (ps)                                 +18.3 -> +22.9  at least 0
+   worst hold slack (ps)                                    +5.9 -> +5.8  at least 0
+   router markers                                                      0  none
+
+The equivalence proof of the ECO netlist against the patched RTL ended
+``EQUIVALENT (exit 0)``. The grade's own except list
+(``signoff/atcam_bank_eco_1500.frozen.toml``, 35 removed, 18 moved, 1 clock
+tree) was generated by ``make eco-frozen GRADE=1500``.
