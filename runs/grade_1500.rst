@@ -46,9 +46,13 @@ The router was now pessimistic where in the 1.41 GHz grade it had been
 optimistic. On the rule store's 20 worst sign-off endpoints
 (``make correlate-atcam_rstore``), the router's timing on its own
 extraction lay from 7.5 ps below to 5.7 ps above sign-off's slack, and the
-check failed on 8 of the 20. The router's timer on sign-off's SPEF of the
-same layout agreed within 1.1 ps on 19 of them (one at 3.3 ps), so the
-difference was the extraction, not the timer.
+check failed on 8 of the 20. That session read the constraints before the
+extraction, so that the port budgets' reference register was picked on
+unextracted wires (the comparison now reads them as the final stage does).
+The same session on sign-off's SPEF of the same layout gave slacks 0.6 to
+1.5 ps above sign-off's on 19 endpoints and 3.3 ps below on one. Between the
+two extractions alone, in one session, the slack of these endpoints moved
+from 5.7 ps down to 4.7 ps up: the difference was the extraction.
 
 Run 2: OpenROAD's extraction in every stage
 ===========================================

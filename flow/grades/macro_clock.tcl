@@ -9,6 +9,11 @@ source flow/lib/common.tcl
 
 read_libraries
 read_db $build_dir/final.odb
+# The constraints are read on the extracted wires, since the port budgets'
+# reference register is picked from the arrivals of the session that reads
+# them, and the extraction again after them, since a load that they set is
+# not timed until it is read again (as in the final stage).
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
