@@ -186,6 +186,8 @@ SIGNOFF_FLAGS ?=
 signoff_whole = signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 
 .PHONY: signoff release
+# GRADE=1500 signs off the 1.5 GHz grade; the 1.41 GHz grade's run also
+# compares its layouts with release 1.0.1's.
 signoff:
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) final || touch $(BUILD)/signoff.failed
@@ -199,10 +201,20 @@ signoff:
 	$(call signoff_whole,atcam_eco)
 	$(MAKE) -k check-eco check-eco-frozen check-eco-selftest check-eco-rstore flat-timing-eco clock-report-eco || touch $(BUILD)/signoff.failed
 	$(MAKE) handoff HANDOFF_REVISION=eco || touch $(BUILD)/signoff.failed
+	$(if $(GRADE),,$(MAKE) check-1410 || touch $(BUILD)/signoff.failed)
+	$(if $(GRADE),$(MAKE) -k correlate || touch $(BUILD)/signoff.failed)
 	@test ! -f $(BUILD)/signoff.failed
 
+# Both grades, one after the other; release-1410 and release-1500 take one.
+.PHONY: release-1410 release-1500
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) release-1410; status=$$?; $(MAKE) release-1500 && exit $$status
+
+release-1410:
+	$(MAKE) signoff GRADE= SIGNOFF_FLAGS=--release
+
+release-1500:
+	$(MAKE) signoff GRADE=1500 SIGNOFF_FLAGS=--release
 
 # LAYOUT STAGE CHECKS
 # Every level is built to its final routed database and judged there.

@@ -67,7 +67,14 @@ correlate_run = $(or $(CORRELATE_RUN),$(SIGNOFF_OUT)/$(call signoff_level_name,$
 correlate_session = env CORRELATE_SPEF=$(2) CORRELATE_ENDPOINTS=$(BUILD)/$(1)/correlate/endpoints.txt \
   CORRELATE_OUT=$(BUILD)/$(1)/correlate/$(3).tsv $(call pnr_command,$(1),flow/grades/correlate.tcl,$(BUILD)/$(1)/correlate/$(3).log)
 
-.PHONY: $(addprefix correlate-,$(LEVELS))
+# correlate takes every level of both revisions, each from its whole run.
+.PHONY: correlate correlate-eco-atcam_bank correlate-eco-atcam $(addprefix correlate-,$(LEVELS))
+correlate: $(addprefix correlate-,$(LEVELS)) correlate-eco-atcam_bank correlate-eco-atcam
+
+correlate-eco-atcam_bank correlate-eco-atcam: correlate-eco-%:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) correlate-$* \
+	  CORRELATE_RUN=$(SIGNOFF_OUT)/$(subst atcam_bank-,atcam_bank-eco-,$(subst atcam-,atcam-eco-,$(call signoff_level_name,$*)))
+
 $(addprefix correlate-,$(LEVELS)): correlate-%:
 	@rm -rf $(BUILD)/$*/correlate && mkdir -p $(BUILD)/$*/correlate
 	$(correlate_py) endpoints --run $(call correlate_run,$*) --out $(BUILD)/$*/correlate/endpoints.txt
