@@ -24,8 +24,8 @@ keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 reason = "the reserved-slot ECO adds one register to the allocator's clock leaf and sweeps and resizes gates of the changed cones, within the goals on cells added, resized and moved"
 
 # ECO LIMITS
-# At most 400 cells added or resized in all, and 3% of the base's 55,540
-# instances (fill aside) moved. An added cell has no base cell to be resized
+# At most 400 cells added or resized in all, and 3% of the 1.5 GHz base's
+# 56,255 instances (fill aside) moved. An added cell has no base cell to be resized
 # against, so the sum counts each cell once.
 [[goal]]
 figure = "cells_added_or_resized"
@@ -34,7 +34,7 @@ max = 400
 
 [[goal]]
 figure = "cells_moved"
-max = 1666
+max = 1687
 
 # MODES
 [[mode]]
