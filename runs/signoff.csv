@@ -44,6 +44,19 @@ atcam_bank,setup_slack_ns,0.026224
 atcam_bank,synth_cells,38489
 atcam_bank,timed_endpoints,61009
 atcam_bank,wire_length_um,467882
+atcam_bank-1500,bench_bank_latency_cycles,8
+atcam_bank-1500,cell_area_um2,8984.66
+atcam_bank-1500,core_area_um2,22285.1
+atcam_bank-1500,die_area_um2,22960
+atcam_bank-1500,excepted_endpoints,0
+atcam_bank-1500,exceptions,3
+atcam_bank-1500,hold_slack_ns,0.005917
+atcam_bank-1500,period_ns,0.666
+atcam_bank-1500,power_mw,201.667
+atcam_bank-1500,setup_slack_ns,0.018603
+atcam_bank-1500,synth_cells,38515
+atcam_bank-1500,timed_endpoints,61009
+atcam_bank-1500,wire_length_um,465771
 atcam_bank-eco,bench_bank_latency_cycles,8
 atcam_bank-eco,cell_area_um2,8847
 atcam_bank-eco,core_area_um2,22285.1
@@ -72,3 +85,18 @@ atcam_rstore,setup_slack_ns,0.047808
 atcam_rstore,synth_cells,4123
 atcam_rstore,timed_endpoints,9807
 atcam_rstore,wire_length_um,425331
+atcam_rstore-1500,bench_latency_cycles,13
+atcam_rstore-1500,bench_rehash_cycles,601
+atcam_rstore-1500,bench_search_rate_pct,100
+atcam_rstore-1500,cell_area_um2,1048.93
+atcam_rstore-1500,core_area_um2,38523.2
+atcam_rstore-1500,die_area_um2,39440
+atcam_rstore-1500,excepted_endpoints,0
+atcam_rstore-1500,exceptions,3
+atcam_rstore-1500,hold_slack_ns,0.009889
+atcam_rstore-1500,period_ns,0.666
+atcam_rstore-1500,power_mw,140.422
+atcam_rstore-1500,setup_slack_ns,0.015729
+atcam_rstore-1500,synth_cells,4124
+atcam_rstore-1500,timed_endpoints,9807
+atcam_rstore-1500,wire_length_um,431839
