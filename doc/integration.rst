@@ -497,6 +497,87 @@ timing reads +18.1 ps of setup at SS (run record ECO on the bank, section
 Whole sign-off run of the ECO top). Its views come from the same rules
 with ``HANDOFF_REVISION=eco``.
 
+1.5 GHz grade
+=============
+
+The block comes in two speed grades of the same function, pins and
+outline: the released 1.41 GHz grade (``clk`` at 0.709 ns) and a 1.5 GHz
+grade (``clk`` at 0.666 ns at SS, 0.63 V, 100 C), built with ``GRADE=1500``
+in ``$(BUILD)/1500`` from its own constraints (``constraints/1500``) and
+flow settings (``flow/grades/1500``). The 1.41 GHz layouts are those of
+release 1.0.1, byte for byte (``make check-1410``). Ring, scan shift,
+uncertainties, derates, the key input delay (285 ps) and the result output
+delay (320 ps) are the same in both grades, so at 0.666 ns the block keeps
+361 ps from the key pin to K0 and 326 ps from O to the result pin. The
+partitions' clk pins lie inside their own outlines in the 1.5 GHz grade;
+the top's pins are the same in both.
+
+Every figure below is the 1.5 GHz grade's, on its layouts of the run
+record 1.5 GHz grade (run 3), with the final stage's extraction, which in
+this grade equals sign-off's. The clock report (``make clock-report
+GRADE=1500``) over all 62,342 registers in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - K0 mean (ps)
+     - O mean (ps)
+   * - SS
+     - 464.1
+     - 519.4
+     - 568.0
+     - 566.2
+     - 527.4
+   * - TT
+     - 341.0
+     - 386.6
+     - 418.3
+     - 416.6
+     - 391.7
+   * - FF
+     - 260.9
+     - 311.8
+     - 341.6
+     - 330.6
+     - 313.0
+
+K0 is clocked 39 ps after O at SS (25 ps at TT and 18 ps at FF), and its
+constraint entry in the grade's top configuration says so. The functional
+hand-off models of the base revision (``make handoff GRADE=1500``), at the
+tables' first index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` tree, min to max (ps)
+     - ``clk`` to output arcs (ps)
+     - ``ring_clk`` tree (ps)
+   * - SS
+     - 440.4 to 569.7
+     - 615.2 to 695.2
+     - 50.0 to 210.2
+   * - TT
+     - 324.9 to 419.7
+     - 452.4 to 504.3
+     - 38.1 to 155.0
+   * - FF
+     - 249.7 to 343.7
+     - 356.7 to 398.6
+     - 31.3 to 124.2
+
+The hand-off constraints timed on the hand-off views alone give every
+port sign-off's worst setup and hold slack to 0.00 ps at SS, TT and FF in
+both modes (``HAND-OFF TIMING CHECK PASS``). The top's sign-off run gives
++40.7 ps setup and +11.2 ps hold, a static drop of 1.30% and 959.9 mW
+(against 914.6 mW at 1.41 GHz); the top's own cells are 22.5% SLVT, the
+bank's 4.1% and the rule store's 21.2%. The partitions' port budgets of the
+grade are in the port budget notes, section "1.5 GHz grade".
+
 Hand-off views
 ==============
 

@@ -7,7 +7,10 @@ five percent derates, over both modes (func, shift) and the slow and fast
 corners. Up to global routing they rest on estimated wires, and from the
 final stage on the router's extraction. Sign-off rows give sign-off's own
 figures. Area is that of the standard cells without fill and taps, and the
-memory figures rest on a typical-only view, so every slack is an estimate.
+memory figures rest on a typical-only view, so every slack is an estimate. In the
+1.5 GHz rows, n/r marks a figure that was not kept for that run, and the
+overflow is the global router's last count of gcell edges short of tracks,
+which detailed routing then cleared.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +535,83 @@ memory figures rest on a typical-only view, so every slack is an estimate.
      - 0
      - 3,302
      - ``release.rst``
+   * - 1.5 GHz run 1, bank (router's extraction, cut resistances)
+     - ``atcam_bank``
+     - sign-off slack check
+     - +9.3
+     - 0
+     - +7.1
+     - n/r
+     - 0
+     - n/r
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 1, rule store (router's extraction, cut resistances)
+     - ``atcam_rstore``
+     - sign-off slack check
+     - +18.4
+     - 0
+     - +10.2
+     - n/r
+     - 0
+     - n/r
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 2, top (OpenROAD's extraction in the stages)
+     - ``atcam``
+     - sign-off slack check
+     - +40.2
+     - 0
+     - +9.5
+     - n/r
+     - 0
+     - n/r
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 3, bank (clk pin inside)
+     - ``atcam_bank``
+     - sign-off (every check but record, which had no row yet)
+     - +18.6
+     - 0
+     - +5.9
+     - 1 edge
+     - 0
+     - 8,985
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 3, rule store (clk pin inside)
+     - ``atcam_rstore``
+     - detailed route
+     - -3.4
+     - -3.4
+     - +9.9
+     - n/r
+     - 0
+     - n/r
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 3, rule store (setup repair below 20 ps)
+     - ``atcam_rstore``
+     - sign-off (PASS)
+     - +15.7
+     - 0
+     - +9.9
+     - 12 edges
+     - 0
+     - 1,049
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 3, top (delay cells trimmed to 25 ps)
+     - ``atcam``
+     - detailed route; -1.6 across the hierarchy
+     - +16.1
+     - 0
+     - +11.1
+     - n/r
+     - 0
+     - n/r
+     - ``grade_1500.rst``
+   * - 1.5 GHz run 3, top (delay cells trimmed to 15 ps)
+     - ``atcam``
+     - sign-off (every check but levels, on the bank's record)
+     - +40.7
+     - 0
+     - +11.2
+     - 1 edge
+     - 0
+     - 3,226
+     - ``grade_1500.rst``

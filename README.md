@@ -8,7 +8,8 @@ buckets of four ways in 17 two-port SRAM macros plus a 40-entry flop stash,
 and are mirrored in a rule store partition of 17 SRAM macros that also
 streams a whole bank into a spare one when software picks new hash
 positions. The block is built in ASAP7 for 1.41 GHz at SS, 0.63 V, 100 C,
-and is configured over a 250 MHz register ring.
+with a 1.5 GHz speed grade of the same design, and is configured over a
+250 MHz register ring.
 
 ![Routed top level: the west region, banks 0 to 3 and the rule store, with the top's M7 wires over them](doc/images/atcam_final.png)
 
@@ -19,18 +20,42 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-Release 1.0.1 is commit `c00e0a7`; the commits after it add only run
-records and documents. Both revisions are signed off at every level: one
-`make release SIGNOFF_WHOLE_JOBS=8` from a fresh clone of `c00e0a7`, with
-an empty `build/`, built both revisions to GDS and ended in SIGNOFF PASS
-with the release bars at `atcam_bank`, `atcam_rstore` and `atcam` (base)
-and at `atcam_bank-eco` and `atcam-eco` (ECO), with `signoff/pending` empty,
-every own check and both revisions' hand-off checks passing, and exit
-status 0, in 153 minutes (`runs/release.rst`, section Release 1.0.1). An
-earlier release run of commit `2d5597a` is kept there too.
-CI (`make ci`, which includes the ECO stage, its equivalence and the
-frozen list check) passed on a fresh clone of commit `4500a4e` (the release
-records) with an empty home folder in 37 minutes, after the release run.
+The block comes in two speed grades of the same function, pins and
+outline (`doc/integration.rst`, section 1.5 GHz grade):
+
+- **1.41 GHz grade, release 1.0.1 (commit `c00e0a7`).** Both revisions are
+  signed off at every level: one `make release SIGNOFF_WHOLE_JOBS=8` from a
+  fresh clone of `c00e0a7`, with an empty `build/`, built both revisions to
+  GDS and ended in SIGNOFF PASS with the release bars at `atcam_bank`,
+  `atcam_rstore` and `atcam` (base) and at `atcam_bank-eco` and `atcam-eco`
+  (ECO), with `signoff/pending` empty, every own check and both revisions'
+  hand-off checks passing, and exit status 0, in 153 minutes
+  (`runs/release.rst`, section Release 1.0.1). The grade is frozen: its
+  RTL, constraints and scripts build release 1.0.1's final DEF and GDS at
+  every level of both revisions byte for byte, which `make check-1410`
+  compares with the sums recorded from a build of `c00e0a7`
+  (`runs/release_1.0.1.sums`); all twelve are equal in the development
+  build, and CI compares the eight that it builds.
+- **1.5 GHz grade (release 1.1, not yet released).** `make ... GRADE=1500`
+  builds it in `build/1500` from its own constraints (`constraints/1500`,
+  clk at 0.666 ns and the partition budgets derived again) and settings
+  (`flow/grades/1500`), with no RTL change. Its stages extract the routed
+  layouts as sign-off does, and the router's slack at each level's 20
+  worst sign-off endpoints agrees with sign-off's within 1.1 ps (bank),
+  0.4 ps (rule store) and 0.5 ps (top). In the development build the
+  whole sign-off runs of its layouts (`runs/grade_1500.rst`, run 3) gave
+  SIGNOFF PASS at `atcam_rstore-1500`; every check but `record` at
+  `atcam_bank-1500`, whose figures had no row yet (recorded since); and
+  every check but `levels` at `atcam-1500`, which reads the bank's run.
+  ECO_STATUS The release run of both grades (`make release`, or
+  `make release-1410` and `make release-1500` from fresh clones of one
+  commit) has not been made yet.
+
+CI (`make ci`) builds both grades side by side to detailed routing at full
+size, with early sign-off, the layout checks, the ECO stage and both
+equivalence proofs, then compares the 1.41 GHz layouts with release
+1.0.1's. It passed on a fresh clone of commit `fba2abd` with an empty home
+folder in 42 minutes.
 
 Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
 
@@ -87,6 +112,8 @@ freeze).
 
 ## Targets and results
 
+### 1.41 GHz grade (release 1.0.1)
+
 Figures are those of the release run unless a run record is named.
 
 | Target | Specification | Base | ECO | Run |
@@ -106,18 +133,52 @@ Figures are those of the release run unless a run record is named.
 | Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | same | `runs/floorplan.rst` |
 | Cells | about 293,000 placed | about 248,000 placed: 53,813 per bank, 7,245 in the rule store, 25,981 of the top's own (the plan's estimate was high; nothing is padded) | about 248,000 | `runs/sizing.rst`, `runs/runs.rst` |
 
+### 1.5 GHz grade
+
+Figures of the development build's layouts (`runs/grade_1500.rst`, run 3)
+and their whole sign-off runs; the release run of the grade is still to
+come. Targets that the table leaves out are those of the 1.41 GHz grade,
+with the same results or those in `runs/grade_1500.rst`.
+
+| Target | Specification | Base | ECO | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +40.7 ps (top); flat +23.4 ps | ECO_SETUP | `runs/grade_1500.rst` |
+| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +11.2 ps (top); flat +6.6 ps | ECO_HOLD | same |
+| Key-to-result latency, searches, rehash | as at 1.41 GHz | 13 cycles, 100%, 601 cycles | same bench | sign-off bench |
+| Router against sign-off, 20 worst endpoints | within 2 ps | 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top) | ECO_CORR | `make correlate GRADE=1500` |
+| Insert loop setup slack, routed bank | 50 ps or more | +109.2 ps | +103.1 ps | `doc/insert_loop.rst` |
+| ECO cells added or resized per bank | 400 or less together | | 194 (65 added, 129 resized) | `runs/grade_1500.rst` |
+| ECO instances moved | 3% or less | | 18 (0.03%) | `runs/grade_1500.rst` |
+| SLVT share of cells | 28% or less per level | 4.1% (bank), 21.2% (rule store), 22.5% (top) | ECO_VT | `make check-vt GRADE=1500` |
+| Static IR drop | 1.5% per level | 1.20% (bank), 0.38% (rule store), 1.30% (top) | ECO_IR | sign-off runs |
+| Partition pins inside their outlines | every pin | bank and rule store, held by `make check-floorplan GRADE=1500` | same | `make check-pins-selftest` |
+| 1.41 GHz layouts unchanged | release 1.0.1's, byte for byte | 12 of 12 equal | | `make check-1410` |
+
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates. Flat timing (`make flat-timing`, `make flat-timing-eco`) reads
 every level's final netlist and extraction.
 
 ## Open items and known weaknesses
 
-- The router's extraction reads some of the top's long wires faster than
-  sign-off's: the insert mask bus from column 3 to column 2 by 30 ps, most
-  of it on the launching column's clock trunk. The route stage's setup
-  repair allows for that with a fixed 30 ps over the top's 20 ps margin,
-  a figure measured on the ninth layout alone. The top meets setup by
-  +19.6 ps in sign-off, against +47.0 ps at the router.
+- Release 1.1 is not made: the release run of both grades from a fresh
+  clone is still to come, so the 1.5 GHz grade's levels are not signed off
+  yet, although their whole runs in the development build pass but for
+  the items named under Status.
+- In the 1.41 GHz grade, as released, the router's extraction reads some
+  of the top's long wires faster than sign-off's: the insert mask bus from
+  column 3 to column 2 by 30 ps, most of it on the launching column's clock
+  trunk. The route stage's setup repair allows for that with a fixed 30 ps
+  over the top's 20 ps margin, a figure measured on the ninth layout alone.
+  The top meets setup by +19.6 ps in sign-off, against +47.0 ps at the
+  router. The 1.5 GHz grade extracts as sign-off does and has no allowance.
+- The 1.5 GHz bank keeps the flow's clock tree for its memories: they are
+  clocked 2.8 ps before the way-hit registers, and the memory read meets
+  setup by 36.0 ps, so an earlier memory clock, the plan's lever, was not
+  needed and was not tried (`runs/grade_1500.rst`, section Bank memory
+  clocks).
+- The 1.5 GHz top's key inputs keep delay cells trimmed to a 15 ps hold
+  margin, against 25 ps at 1.41 GHz; the key path is the top's worst in
+  both the top's sign-off and the timing across the hierarchy.
 - The bank bench's random runs other than the crowd run draw some stimulus
   in an order that depends on the simulator, so one seed can give another
   run in the day-to-day simulator than in sign-off's.
@@ -131,9 +192,10 @@ every level's final netlist and extraction.
   left the registers behind the clock gates unclocked in `shift` with the
   kit's own files on the seventh layout (`doc/integration.rst`, section
   Hand-off views).
-- The partitions' `clk` pins reach 0.12 um past their own outlines into
-  the top's north band. The top's router reaches them there, and only the
-  top is handed off as a macro.
+- In the 1.41 GHz grade the partitions' `clk` pins reach 0.12 um past
+  their own outlines into the top's north band. The top's router reaches
+  them there, and only the top is handed off as a macro. The 1.5 GHz
+  grade places them inside.
 - Sign-off's DRC samples 364 of the top's 1,819 windows in each run.
 
 ## Building
@@ -147,14 +209,19 @@ is read where it lies (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make place` | synthesis, floorplan, scan and placement of every level |
 | `make final` | clock tree, routing, fill, final DEF and GDS of every level |
-| `make signoff` | both revisions to GDS, the whole sign-off of each level, the project's own checks and the hand-off views (outside CI) |
-| `make release` | the same with the release bars |
+| `make signoff` | both revisions of one grade (the 1.41 GHz grade by default) to GDS, the whole sign-off of each level, the project's own checks and the hand-off views (outside CI) |
+| `make release` | both grades, with the release bars |
 | `make handoff` | the top's hand-off views of one revision (`HANDOFF_REVISION=base` or `eco`), after its sign-off run, and their checks |
 | `make equiv` | equivalence of each level's last layout netlist with the RTL |
 | `make sim-top sim-bank` | the testbenches in the simulator |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
 | `make eco-layout eco-top` | the ECO revision: patched sources, synthesis, the scripted change of the routed bank and the ECO top |
 | `make ci` | what CI runs (the test command below) |
+| `make TARGET GRADE=1500` | the same targets for the 1.5 GHz grade, in `build/1500` |
+| `make release-1410`, `make release-1500` | `make release` for one grade |
+| `make check-1410` | the 1.41 GHz layouts against release 1.0.1's sums |
+| `make correlate GRADE=1500` | the router's slack at each level's 20 worst sign-off endpoints against sign-off's |
+| `make macro-clock-atcam_bank` | the bank memories' clock arrivals and the slack on both sides of them |
 
 The test command is `make ci`, which `.ci/run` calls. Stages rerun when the
 content of their inputs changes. Build results go to `build/`, which is
@@ -168,8 +235,8 @@ never committed.
 | `tb/` | the top and bank testbenches |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `views/` | the generator and views of the two-port bank SRAM, and a model of the rule store SRAM |
-| `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library and each level's setup, floorplan and clock scripts |
+| `constraints/` | SDC by level and mode; `constraints/1500` for the 1.5 GHz grade |
+| `flow/` | the Tcl flow library and each level's setup, floorplan and clock scripts; `flow/grades` for the 1.5 GHz grade's settings |
 | `scripts/` | database checks |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
 | `runs/` | the table of runs and a record of each run that decided something |
