@@ -47,6 +47,22 @@ atcam-eco,setup_slack_ns,0.019561
 atcam-eco,synth_cells,9202
 atcam-eco,timed_endpoints,19899
 atcam-eco,wire_length_um,600839
+atcam-eco-1500,bench_latency_cycles,13
+atcam-eco-1500,bench_rehash_cycles,601
+atcam-eco-1500,bench_search_rate_pct,100
+atcam-eco-1500,cell_area_um2,3225.56
+atcam-eco-1500,core_area_um2,174421
+atcam-eco-1500,die_area_um2,176958
+atcam-eco-1500,excepted_endpoints,384
+atcam-eco-1500,exceptions,25
+atcam-eco-1500,hold_slack_ns,0.01115
+atcam-eco-1500,max_delays_ns,0.666
+atcam-eco-1500,period_ns,0.666
+atcam-eco-1500,power_mw,959.419
+atcam-eco-1500,setup_slack_ns,0.040747
+atcam-eco-1500,synth_cells,9221
+atcam-eco-1500,timed_endpoints,19899
+atcam-eco-1500,wire_length_um,593773
 atcam_bank,bench_bank_latency_cycles,8
 atcam_bank,cell_area_um2,8843.95
 atcam_bank,core_area_um2,22285.1
@@ -86,6 +102,20 @@ atcam_bank-eco,setup_slack_ns,0.026206
 atcam_bank-eco,synth_cells,38538
 atcam_bank-eco,timed_endpoints,61013
 atcam_bank-eco,wire_length_um,468930
+atcam_bank-eco-1500,bench_bank_latency_cycles,8
+atcam_bank-eco-1500,cell_area_um2,8987.84
+atcam_bank-eco-1500,cells_added_or_resized,194
+atcam_bank-eco-1500,core_area_um2,22285.1
+atcam_bank-eco-1500,die_area_um2,22960
+atcam_bank-eco-1500,excepted_endpoints,0
+atcam_bank-eco-1500,exceptions,3
+atcam_bank-eco-1500,hold_slack_ns,0.005545
+atcam_bank-eco-1500,period_ns,0.666
+atcam_bank-eco-1500,power_mw,201.557
+atcam_bank-eco-1500,setup_slack_ns,0.018922
+atcam_bank-eco-1500,synth_cells,38567
+atcam_bank-eco-1500,timed_endpoints,61013
+atcam_bank-eco-1500,wire_length_um,466110
 atcam_rstore,bench_latency_cycles,13
 atcam_rstore,bench_rehash_cycles,565
 atcam_rstore,bench_search_rate_pct,100
