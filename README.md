@@ -47,7 +47,8 @@ outline (`doc/integration.rst`, section 1.5 GHz grade):
   SIGNOFF PASS at `atcam_rstore-1500`; every check but `record` at
   `atcam_bank-1500`, whose figures had no row yet (recorded since); and
   every check but `levels` at `atcam-1500`, which reads the bank's run.
-  ECO_STATUS The release run of both grades (`make release`, or
+  The ECO revision's whole runs gave SIGNOFF PASS at `atcam_bank-eco-1500`
+  and `atcam-eco-1500`. The release run of both grades (`make release`, or
   `make release-1410` and `make release-1500` from fresh clones of one
   commit) has not been made yet.
 
@@ -142,15 +143,15 @@ with the same results or those in `runs/grade_1500.rst`.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +40.7 ps (top); flat +23.4 ps | ECO_SETUP | `runs/grade_1500.rst` |
-| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +11.2 ps (top); flat +6.6 ps | ECO_HOLD | same |
+| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +40.7 ps (top); flat +23.4 ps | +18.9 ps (bank), +40.7 ps (top); flat +22.6 ps | `runs/grade_1500.rst` |
+| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +11.2 ps (top); flat +6.6 ps | +5.5 ps (bank), +11.2 ps (top); flat +6.6 ps | same |
 | Key-to-result latency, searches, rehash | as at 1.41 GHz | 13 cycles, 100%, 601 cycles | same bench | sign-off bench |
-| Router against sign-off, 20 worst endpoints | within 2 ps | 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top) | ECO_CORR | `make correlate GRADE=1500` |
+| Router against sign-off, 20 worst endpoints | within 2 ps | 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top) | 1.4 ps (bank), 0.5 ps (top) | `make correlate GRADE=1500` |
 | Insert loop setup slack, routed bank | 50 ps or more | +109.2 ps | +103.1 ps | `doc/insert_loop.rst` |
 | ECO cells added or resized per bank | 400 or less together | | 194 (65 added, 129 resized) | `runs/grade_1500.rst` |
 | ECO instances moved | 3% or less | | 18 (0.03%) | `runs/grade_1500.rst` |
-| SLVT share of cells | 28% or less per level | 4.1% (bank), 21.2% (rule store), 22.5% (top) | ECO_VT | `make check-vt GRADE=1500` |
-| Static IR drop | 1.5% per level | 1.20% (bank), 0.38% (rule store), 1.30% (top) | ECO_IR | sign-off runs |
+| SLVT share of cells | 28% or less per level | 4.1% (bank), 21.2% (rule store), 22.5% (top) | 4.3% (bank) | `make check-vt GRADE=1500` |
+| Static IR drop | 1.5% per level | 1.20% (bank), 0.38% (rule store), 1.30% (top) | 1.20% (bank), 1.30% (top) | sign-off runs |
 | Partition pins inside their outlines | every pin | bank and rule store, held by `make check-floorplan GRADE=1500` | same | `make check-pins-selftest` |
 | 1.41 GHz layouts unchanged | release 1.0.1's, byte for byte | 12 of 12 equal | | `make check-1410` |
 
