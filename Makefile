@@ -146,10 +146,11 @@ include flow/handoff.mk
 include flow/grades.mk
 
 # README PICTURE
-# The committed picture is a reduced copy of the top's routed layout picture.
+# The committed picture is a reduced copy of the top's routed layout picture,
+# one for each grade.
 .PHONY: readme-picture
 readme-picture: final-picture-atcam
-	convert $(BUILD)/atcam/final.png -resize 1200x doc/images/atcam_final.png
+	convert $(BUILD)/atcam/final.png -resize 1200x doc/images/atcam$(if $(GRADE),_$(GRADE))_final.png
 
 # MODEL
 .PHONY: model-test

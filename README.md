@@ -13,6 +13,8 @@ with a 1.5 GHz speed grade of the same design, and is configured over a
 
 ![Routed top level: the west region, banks 0 to 3 and the rule store, with the top's M7 wires over them](doc/images/atcam_final.png)
 
+![Routed top level of the 1.5 GHz grade, run 3: the same floorplan and pins](doc/images/atcam_1500_final.png)
+
 The design is specified in `doc/spec.rst` (the plan, floorplan and
 clocking) and `doc/interface.rst` (ports, registers, ring frames and the
 outcome wherever requests meet). The review of the plan is in
