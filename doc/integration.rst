@@ -578,6 +578,14 @@ both modes (``HAND-OFF TIMING CHECK PASS``). The top's sign-off run gives
 bank's 4.1% and the rule store's 21.2%. The partitions' port budgets of the
 grade are in the port budget notes, section "1.5 GHz grade".
 
+The ECO revision of the grade (``make handoff HANDOFF_REVISION=eco
+GRADE=1500``) has the same model figures at every corner in both modes and
+passes the same checks (0.00 ps at every port), since its top is the base
+top's layout with the ECO bank's views, whose abstract equals the base
+bank's. Its whole run gives +40.7 ps setup, +11.2 ps hold, 1.30% static
+drop and 959.4 mW, and timing across its hierarchy +22.6 ps of setup at SS
+and +6.6 ps of hold at FF.
+
 Hand-off views
 ==============
 
