@@ -1,3 +1,75 @@
+=========================================================
+Release 1.1, 1.5 GHz grade: first run (``c2e6407``)
+=========================================================
+
+Release 1.1 is not made yet. The first release run of the 1.5 GHz grade,
+``make release-1500 SIGNOFF_WHOLE_JOBS=8`` in a fresh clone of commit
+``c2e6407`` with an empty ``build/`` and an empty home folder, alone on the
+machine, ran from 16:24 to 17:46 and ended with exit status 2: the disk
+filled up during the ECO bank's sign-off run (``OSError: [Errno 28] No
+space left on device`` in its parasitics, slack and coverage steps), with
+the development build, this run, an earlier release folder and two CI
+clones on it. Older folders were then deleted (36 GB free).
+
+Up to that point every step passed. The base revision's layouts equal the
+development build's (final DEF and GDS of all three levels, by SHA-256),
+and its runs, with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank-1500: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore-1500: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-1500: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   HAND-OFF CHECK PASS
+   HAND-OFF TIMING CHECK PASS
+
+The lock check was not applicable in these runs, because the clone's
+parent folder held no copy of the shared lock when they started; with the
+copy in place, ``signoff run ... --only lock`` passed at all three levels
+(3 of 3 items each). Record passed at every level (15, 17 and 18 items),
+and ``signoff/pending`` was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Static drop
+     - Cell area (um2)
+     - Power (mW)
+   * - ``atcam_bank-1500``
+     - +18.6
+     - +5.9
+     - 1.20%
+     - 8,985
+     - 201.7
+   * - ``atcam_rstore-1500``
+     - +15.7
+     - +9.9
+     - 0.38%
+     - 1,049
+     - 140.4
+   * - ``atcam-1500``
+     - +40.7
+     - +11.2
+     - 1.30%
+     - 3,226
+     - 959.9
+
+The remaining steps of the same recipe were then started by hand in the
+same clone (``eco-top``, ``equiv-eco``, the ECO bank's and ECO top's whole
+runs with ``--release``, the ECO checks, the ECO hand-off and
+``correlate``):
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank-eco-1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO top's run was still going when this record was written.
+
 =============
 Release 1.0.1
 =============

@@ -50,9 +50,13 @@ outline (`doc/integration.rst`, section 1.5 GHz grade):
   `atcam_bank-1500`, whose figures had no row yet (recorded since); and
   every check but `levels` at `atcam-1500`, which reads the bank's run.
   The ECO revision's whole runs gave SIGNOFF PASS at `atcam_bank-eco-1500`
-  and `atcam-eco-1500`. The release run of both grades (`make release`, or
-  `make release-1410` and `make release-1500` from fresh clones of one
-  commit) has not been made yet.
+  and `atcam-eco-1500`. Release 1.1 is not made yet. A first
+  `make release-1500` from a fresh clone of `c2e6407` gave SIGNOFF PASS
+  with the release bars at `atcam_bank-1500`, `atcam_rstore-1500` and
+  `atcam-1500`, with flat timing, the clock report and the base hand-off
+  checks passing, and then stopped on a full disk in the ECO bank's run
+  (`runs/release.rst`, section Release 1.1). The remaining steps, run by hand in the same clone, gave SIGNOFF PASS at `atcam_bank-eco-1500`; the ECO top's run was still going when this was written. The 1.41 GHz
+  grade's release run of the same commit is still to be made.
 
 CI (`make ci`) builds both grades side by side to detailed routing at full
 size, with early sign-off, the layout checks, the ECO stage and both
