@@ -59,16 +59,32 @@ and ``signoff/pending`` was empty.
      - 3,226
      - 959.9
 
-The remaining steps of the same recipe were then started by hand in the
-same clone (``eco-top``, ``equiv-eco``, the ECO bank's and ECO top's whole
-runs with ``--release``, the ECO checks, the ECO hand-off and
-``correlate``):
+The remaining steps of the same recipe were then run by hand in the same
+clone, from 17:54 to 18:49 (55 minutes), and all passed (exit status 0):
+``eco-top`` and ``equiv-eco``, the ECO bank's and ECO top's whole runs with
+``--release`` (the lock in place), the ECO checks (``check-eco``, the
+frozen list, the ECO selftest, the rule store's identity), timing across
+the ECO hierarchy and its clock report, the ECO hand-off with its checks,
+and ``correlate`` at all five levels.
 
 .. code-block:: text
 
    SIGNOFF PASS atcam_bank-eco-1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco-1500: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  ECO bank within its limits
+   PASS  frozen except list signoff/atcam_bank_eco_1500.frozen.toml matches the ECO build: 54 instances (35 removed, 18 moved, 1 clock tree)
+   the rule store is the same in both revisions (6 sources)
+   FLAT TIMING PASS
+   CLOCK REPORT PASS
+   HAND-OFF CHECK PASS
+   HAND-OFF TIMING CHECK PASS
+   router against sign-off, largest difference at the 20 worst endpoints:
+   1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top), 1.4 ps (ECO bank), 0.5 ps (ECO top)
 
-The ECO top's run was still going when this record was written.
+Every level of the 1.5 GHz grade has thus passed sign-off with the release
+bars from one clone of ``c2e6407``, but not in one unbroken make run, and
+the 1.41 GHz grade's run of that commit is still to be made, so this is
+not yet release 1.1.
 
 =============
 Release 1.0.1
