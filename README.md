@@ -55,7 +55,7 @@ outline (`doc/integration.rst`, section 1.5 GHz grade):
   with the release bars at `atcam_bank-1500`, `atcam_rstore-1500` and
   `atcam-1500`, with flat timing, the clock report and the base hand-off
   checks passing, and then stopped on a full disk in the ECO bank's run
-  (`runs/release.rst`, section Release 1.1). The remaining steps of the recipe, run by hand in the same clone, all passed: SIGNOFF PASS with the release bars at `atcam_bank-eco-1500` and `atcam-eco-1500`, the ECO checks and hand-off, and the router within 1.4 ps of sign-off at every level. The 1.41 GHz
+  (`runs/release.rst`, section Release 1.1, 1.5 GHz grade: first run). The remaining steps of the recipe, run by hand in the same clone, all passed: SIGNOFF PASS with the release bars at `atcam_bank-eco-1500` and `atcam-eco-1500`, the ECO checks and hand-off, and the router within 1.4 ps of sign-off at every level. The 1.41 GHz
   grade's release run of the same commit is still to be made.
 
 CI (`make ci`) builds both grades side by side to detailed routing at full
