@@ -184,7 +184,12 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 # release bars.
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff_whole = signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+# Whole sign-off runs need most of the machine's memory, so only one runs at
+# a time. Two grades' release runs may go side by side in two clones of one
+# commit when both name the same SIGNOFF_LOCK file: each whole run then waits
+# for the lock, and the layouts, checks and hand-off steps overlap.
+SIGNOFF_LOCK ?=
+signoff_whole = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 
 .PHONY: signoff release
 # GRADE=1500 signs off the 1.5 GHz grade; the 1.41 GHz grade's run also

@@ -91,6 +91,7 @@ atcam_bank-1500,timed_endpoints,61009
 atcam_bank-1500,wire_length_um,465771
 atcam_bank-eco,bench_bank_latency_cycles,8
 atcam_bank-eco,cell_area_um2,8847
+atcam_bank-eco,cells_added_or_resized,140
 atcam_bank-eco,core_area_um2,22285.1
 atcam_bank-eco,die_area_um2,22960
 atcam_bank-eco,excepted_endpoints,0
