@@ -12,6 +12,11 @@ of the design plan (1.0.1 slack less 43 ps: bank -16.8 ps, rule store
 the shorter period; every run below placed, repaired and routed at
 0.666 ns from synthesis on.
 
+Run 3's layouts are those of release 1.1: the release run of commit
+``0a45c08`` rebuilt all ten final DEF and GDS files of the grade from an
+empty ``build/`` with the same SHA-256, and signed off all five levels
+(``release.rst``, section Release 1.1).
+
 Slacks are in ps at SS with the 5% derates, setup over both modes. "Router"
 figures are the final stage's own timing; "sign-off" figures are those of
 ``signoff run`` on the same layout.

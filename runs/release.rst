@@ -1,8 +1,239 @@
+===========
+Release 1.1
+===========
+
+Release 1.1 is commit ``0a45c08``: the 1.41 GHz grade as released in
+1.0.1, and the 1.5 GHz grade, each in the base and the ECO revision. Both
+grades were built and signed off from two fresh clones of that commit, each
+with an empty ``build/`` and an empty home folder, started 20 seconds apart
+on one machine (15 cores, 47 GB):
+
+.. code-block:: text
+
+   make release-1410 SIGNOFF_WHOLE_JOBS=8 SIGNOFF_LOCK=/var/cache/atcam-signoff.lock
+   make release-1500 SIGNOFF_WHOLE_JOBS=8 SIGNOFF_LOCK=/var/cache/atcam-signoff.lock
+
+``make release`` runs the same two targets one after the other. Side by
+side, each whole sign-off run waited for the shared lock file, so only one
+ran at a time, while the other clone's layouts, own checks, ECO stage and
+hand-off steps went on beside it (the most memory in use, sampled every 20
+seconds, was 32.8 GB). One unbroken ``make release`` would have taken
+about 4 hours 45 minutes (145 minutes for the 1.41 GHz grade here, and
+about 140 for the 1.5 GHz grade alone, as in its first run below), more
+than the time then left for the run after the stopped run of ``6a9e9b4``
+(section Stopped run of ``6a9e9b4``). The 1.5 GHz grade's wall time below
+includes its waits for the lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Command
+     - Started
+     - Ended
+     - Wall time
+     - Exit status
+   * - 1.41 GHz
+     - ``make release-1410``
+     - 21:33:11
+     - 23:58:31
+     - 145 minutes
+     - 0
+   * - 1.5 GHz
+     - ``make release-1500``
+     - 21:33:31
+     - 00:34:47
+     - 181 minutes
+     - 0
+
+Verdicts
+========
+
+Every run compared its figures with ``runs/signoff.csv`` (record passed at
+every level), the lock check ran and passed at every level against the
+shared lock copied beside each clone, and ``signoff/pending`` was empty.
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore-1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-1500: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco-1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco-1500: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check is not named among the not-applicable items above: it ran
+in every run. The ECO bank's frozen check holds the generated except list
+of each grade (29 instances at 1.41 GHz, 54 at 1.5 GHz), and its goals
+check bounds cells added and resized together: 140 (1.41 GHz) and 194
+(1.5 GHz), at most 400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Static drop
+     - Cell area (um2)
+     - Power (mW)
+   * - ``atcam_bank``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,844
+     - 191.7
+   * - ``atcam_rstore``
+     - +47.8
+     - +9.1
+     - 0.50%
+     - 1,025.8
+     - 136.2
+   * - ``atcam``
+     - +19.6
+     - +10.1
+     - 1.25%
+     - 3,302.2
+     - 914.6
+   * - ``atcam_bank-eco``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,847
+     - 191.6
+   * - ``atcam-eco``
+     - +19.6
+     - +10.1
+     - 1.25%
+     - 3,302.2
+     - 914.2
+   * - ``atcam_bank-1500``
+     - +18.6
+     - +5.9
+     - 1.20%
+     - 8,984.7
+     - 201.7
+   * - ``atcam_rstore-1500``
+     - +15.7
+     - +9.9
+     - 0.38%
+     - 1,048.9
+     - 140.4
+   * - ``atcam-1500``
+     - +40.7
+     - +11.2
+     - 1.30%
+     - 3,225.6
+     - 959.9
+   * - ``atcam_bank-eco-1500``
+     - +18.9
+     - +5.5
+     - 1.20%
+     - 8,987.8
+     - 201.6
+   * - ``atcam-eco-1500``
+     - +40.7
+     - +11.2
+     - 1.30%
+     - 3,225.6
+     - 959.4
+
+Every level had no DRC marker in the judged rules and no router marker.
+The figures of the 1.41 GHz grade equal release 1.0.1's, and those of the
+1.5 GHz grade the whole runs of the development build's run 3.
+
+Layouts
+=======
+
+``make check-1410`` in the 1.41 GHz clone: ``all 12 layouts equal
+runs/release_1.0.1.sums`` (final DEF and GDS of the bank, rule store and
+top of both revisions). The 1.5 GHz clone's ten final DEF and GDS files
+of the bank, rule store and top in both revisions have the same SHA-256 as
+those of the development build's run 3, from which the grade's figures in
+``grade_1500.rst`` come. Their sums, with the ECO revision's rule store
+(twelve files), were recorded from the release clone's build into
+``runs/release_1.1_1500.sums`` by ``scripts/grade_sums.py record``; ``make
+check-1500`` compares a build with them (12 of 12 equal in the development
+build), and CI compares the eight that it builds (``check-1500-ci``).
+
+Own checks
+==========
+
+Both clones ran the recipe's own checks, each passing:
+
+.. code-block:: text
+
+   1.41 GHz grade
+   check-floorplan, check-vt, check-scan, check-selftest ("every bad input was caught"), sim-xcheck
+   FLAT TIMING PASS      func slow setup +23.2 ps, func fast hold +8.2 ps    (base)
+   CLOCK REPORT PASS                                                          (base)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps) (base)
+   PASS  frozen except list signoff/atcam_bank_eco.frozen.toml matches the ECO build: 29 instances (23 removed, 5 moved, 1 clock tree)
+   the ECO checks reject all three bad cases
+   the rule store is the same in both revisions (6 sources)
+   FLAT TIMING PASS      func slow setup +23.2 ps, func fast hold +8.2 ps    (ECO)
+   CLOCK REPORT PASS                                                          (ECO)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps) (ECO)
+   all 12 layouts equal runs/release_1.0.1.sums
+
+.. code-block:: text
+
+   1.5 GHz grade
+   check-floorplan (partition pins inside their outlines), check-vt, check-scan, check-selftest ("every bad input was caught"), sim-xcheck
+   FLAT TIMING PASS      func slow setup +23.4 ps, func fast hold +6.6 ps, shift fast hold +3.6 ps    (base)
+   CLOCK REPORT PASS                                                                                  (base)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps)                         (base)
+   PASS  frozen except list signoff/atcam_bank_eco_1500.frozen.toml matches the ECO build: 54 instances (35 removed, 18 moved, 1 clock tree)
+   the ECO checks reject all three bad cases
+   the rule store is the same in both revisions (6 sources)
+   FLAT TIMING PASS      func slow setup +22.6 ps, func fast hold +6.6 ps, shift fast hold +3.6 ps    (ECO)
+   CLOCK REPORT PASS                                                                                  (ECO)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps)                         (ECO)
+   router against sign-off at the 20 worst endpoints, largest difference against 2.0 ps:
+   1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top), 1.4 ps (ECO bank), 0.5 ps (ECO top)
+
+The hand-off timing checks match sign-off's slack at every port to 0.00 ps
+at SS, TT and FF in both modes in both grades and revisions (427 to 464
+ports a table). The smallest margin across the 1.5 GHz hierarchy is the
+shift-mode hold at FF from ``scan_in[1]`` into the first scan flop of bank
+0 (+3.6 ps, +12.3 ps at 1.41 GHz); the func-mode hold is +6.6 ps.
+
+Stopped run of ``6a9e9b4``
+==========================
+
+Before these runs, one ``make release SIGNOFF_WHOLE_JOBS=8`` in a fresh
+clone of ``6a9e9b4`` started at 19:34. Its 1.41 GHz part built every level
+(the same layouts) and gave SIGNOFF PASS with the release bars at
+``atcam_bank``, ``atcam_rstore`` and ``atcam``, with the base checks and
+hand-off passing; then ``atcam_bank-eco`` failed its record check:
+
+.. code-block:: text
+
+   FAIL  record       14 of 15 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): cells_added_or_resized
+   SIGNOFF FAIL atcam_bank-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL atcam-eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+The goal on cells added and resized together came into the 1.41 GHz ECO
+bank's configuration with the 1.5 GHz grade (design review finding G1), and
+that level had no whole run since, so ``runs/signoff.csv`` had no figure
+for it. The ECO top failed only its levels check, which reads the bank's
+run. The run was stopped at 21:30, during the ECO checks. Sign-off's own
+``--record`` (``--only frozen,goals`` on the 1.41 GHz ECO build) then wrote
+the figure, 140, into ``runs/signoff.csv``, and commit ``0a45c08`` holds it
+together with ``SIGNOFF_LOCK``.
+
+
 =========================================================
 Release 1.1, 1.5 GHz grade: first run (``c2e6407``)
 =========================================================
 
-Release 1.1 is not made yet. The first release run of the 1.5 GHz grade,
+This run came before release 1.1 (section Release 1.1). The first release
+run of the 1.5 GHz grade,
 ``make release-1500 SIGNOFF_WHOLE_JOBS=8`` in a fresh clone of commit
 ``c2e6407`` with an empty ``build/`` and an empty home folder, alone on the
 machine, ran from 16:24 to 17:46 and ended with exit status 2: the disk
@@ -84,7 +315,7 @@ and ``correlate`` at all five levels.
 Every level of the 1.5 GHz grade has thus passed sign-off with the release
 bars from one clone of ``c2e6407``, but not in one unbroken make run, and
 the 1.41 GHz grade's run of that commit is still to be made, so this is
-not yet release 1.1.
+not release 1.1.
 
 =============
 Release 1.0.1

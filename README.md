@@ -22,49 +22,51 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
+Release 1.1 is commit `0a45c08`. Both grades were built from empty
+`build/` folders and signed off at every level of both revisions by
+`make release-1410` and `make release-1500` (with `SIGNOFF_WHOLE_JOBS=8`)
+in two fresh clones of that commit, run side by side and taking turns at
+the whole sign-off runs through one lock file (`SIGNOFF_LOCK`), in 145 and
+181 minutes. Both ended with exit status 0: SIGNOFF PASS with the release
+bars at all ten levels, `signoff/pending` empty, every own check and both
+grades' hand-off checks passing (`runs/release.rst`, section Release 1.1).
+`make release` runs the same two targets one after the other, which would
+take about 4 hours 45 minutes; it was not run as one command for this
+release.
+
 The block comes in two speed grades of the same function, pins and
 outline (`doc/integration.rst`, section 1.5 GHz grade):
 
-- **1.41 GHz grade, release 1.0.1 (commit `c00e0a7`).** Both revisions are
-  signed off at every level: one `make release SIGNOFF_WHOLE_JOBS=8` from a
-  fresh clone of `c00e0a7`, with an empty `build/`, built both revisions to
-  GDS and ended in SIGNOFF PASS with the release bars at `atcam_bank`,
-  `atcam_rstore` and `atcam` (base) and at `atcam_bank-eco` and `atcam-eco`
-  (ECO), with `signoff/pending` empty, every own check and both revisions'
-  hand-off checks passing, and exit status 0, in 153 minutes
-  (`runs/release.rst`, section Release 1.0.1). The grade is frozen: its
-  RTL, constraints and scripts build release 1.0.1's final DEF and GDS at
+- **1.41 GHz grade (release 1.0.1's layouts).** SIGNOFF PASS at
+  `atcam_bank`, `atcam_rstore` and `atcam` (base) and at `atcam_bank-eco`
+  and `atcam-eco` (ECO). The grade is frozen: its RTL, constraints and
+  scripts build release 1.0.1's (commit `c00e0a7`) final DEF and GDS at
   every level of both revisions byte for byte, which `make check-1410`
   compares with the sums recorded from a build of `c00e0a7`
-  (`runs/release_1.0.1.sums`); all twelve are equal in the development
-  build, and CI compares the eight that it builds.
-- **1.5 GHz grade (release 1.1, not yet released).** `make ... GRADE=1500`
-  builds it in `build/1500` from its own constraints (`constraints/1500`,
-  clk at 0.666 ns and the partition budgets derived again) and settings
-  (`flow/grades/1500`), with no RTL change. Its stages extract the routed
-  layouts as sign-off does, and the router's slack at each level's 20
-  worst sign-off endpoints agrees with sign-off's within 1.1 ps (bank),
-  0.4 ps (rule store) and 0.5 ps (top). In the development build the
-  whole sign-off runs of its layouts (`runs/grade_1500.rst`, run 3) gave
-  SIGNOFF PASS at `atcam_rstore-1500`; every check but `record` at
-  `atcam_bank-1500`, whose figures had no row yet (recorded since); and
-  every check but `levels` at `atcam-1500`, which reads the bank's run.
-  The ECO revision's whole runs gave SIGNOFF PASS at `atcam_bank-eco-1500`
-  and `atcam-eco-1500`. Release 1.1 is not made yet. A first
-  `make release-1500` from a fresh clone of `c2e6407` gave SIGNOFF PASS
-  with the release bars at `atcam_bank-1500`, `atcam_rstore-1500` and
-  `atcam-1500`, with flat timing, the clock report and the base hand-off
-  checks passing, and then stopped on a full disk in the ECO bank's run
-  (`runs/release.rst`, section Release 1.1, 1.5 GHz grade: first run). The remaining steps of the recipe, run by hand in the same clone, all passed: SIGNOFF PASS with the release bars at `atcam_bank-eco-1500` and `atcam-eco-1500`, the ECO checks and hand-off, and the router within 1.4 ps of sign-off at every level. The 1.41 GHz
-  grade's release run of the same commit is still to be made.
+  (`runs/release_1.0.1.sums`); all twelve were equal in the release run,
+  and CI compares the eight that it builds.
+- **1.5 GHz grade (new in release 1.1).** `make ... GRADE=1500` builds it
+  in `build/1500` from its own constraints (`constraints/1500`, clk at
+  0.666 ns and the partition budgets derived again) and settings
+  (`flow/grades/1500`), with no RTL change. SIGNOFF PASS at
+  `atcam_bank-1500`, `atcam_rstore-1500` and `atcam-1500` (base) and at
+  `atcam_bank-eco-1500` and `atcam-eco-1500` (ECO); its layouts are those
+  of the development build's run 3 (`runs/grade_1500.rst`), byte for byte.
+  Its stages extract the routed layouts as sign-off does, and the router's
+  slack at each level's 20 worst sign-off endpoints agreed with sign-off's
+  within 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top), 1.4 ps (ECO
+  bank) and 0.5 ps (ECO top) in the release run.
 
 CI (`make ci`) builds both grades side by side to detailed routing at full
 size, with early sign-off, the layout checks, the ECO stage and both
 equivalence proofs, then compares the 1.41 GHz layouts with release
-1.0.1's. It passed on a fresh clone of commit `fba2abd` with an empty home
-folder in 42 minutes.
+1.0.1's and the 1.5 GHz layouts with release 1.1's
+(`runs/release_1.1_1500.sums`). It passed on a fresh clone of commit
+`fba2abd` with an empty home folder in 42 minutes, before the 1.5 GHz
+comparison was added.
 
-Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
+Releases 1.0 (commit `cfc63dd`) and 1.0.1 (commit `c00e0a7`) are kept in
+`runs/release.rst`. From 1.0 to 1.0.1:
 
 - The top's `clk` pin lies inside the outline, touching the north edge,
   and the floorplan check holds every top pin there. The top was placed and
@@ -95,8 +97,10 @@ Release 1.0 (commit `cfc63dd`) is kept in `runs/release.rst`. Since then:
 `make signoff` takes four jobs per sign-off run by default
 (`SIGNOFF_WHOLE_JOBS`, set on the command line). From a fresh clone of
 `9232e11` with the default it took 241 minutes; release 1.0 took 147
-minutes at eight jobs, and release 1.0.1 153 minutes at eight jobs (its
-first run, of `2d5597a`, 139 minutes beside a CI run).
+minutes at eight jobs, release 1.0.1 153 minutes at eight jobs (its
+first run, of `2d5597a`, 139 minutes beside a CI run), and release 1.1 145
+minutes (1.41 GHz grade) and 181 minutes (1.5 GHz grade) at eight jobs,
+side by side with one whole sign-off run at a time.
 
 The two revisions differ only in the bank's allocator:
 
@@ -119,9 +123,10 @@ freeze).
 
 ## Targets and results
 
-### 1.41 GHz grade (release 1.0.1)
+### 1.41 GHz grade
 
-Figures are those of the release run unless a run record is named.
+Figures are those of the release 1.1 run (the same as release 1.0.1's)
+unless a run record is named.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
@@ -142,15 +147,15 @@ Figures are those of the release run unless a run record is named.
 
 ### 1.5 GHz grade
 
-Figures of the development build's layouts (`runs/grade_1500.rst`, run 3)
-and their whole sign-off runs; the release run of the grade is still to
-come. Targets that the table leaves out are those of the 1.41 GHz grade,
+Figures are those of the release 1.1 run, whose layouts are the
+development build's run 3 (`runs/grade_1500.rst`), unless a run record is
+named. Targets that the table leaves out are those of the 1.41 GHz grade,
 with the same results or those in `runs/grade_1500.rst`.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +40.7 ps (top); flat +23.4 ps | +18.9 ps (bank), +40.7 ps (top); flat +22.6 ps | `runs/grade_1500.rst` |
-| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +11.2 ps (top); flat +6.6 ps | +5.5 ps (bank), +11.2 ps (top); flat +6.6 ps | same |
+| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +40.7 ps (top); flat +23.4 ps | +18.9 ps (bank), +40.7 ps (top); flat +22.6 ps | `runs/release.rst`, `runs/grade_1500.rst` |
+| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +11.2 ps (top); flat +6.6 ps (func), +3.6 ps (shift) | +5.5 ps (bank), +11.2 ps (top); flat +6.6 ps (func), +3.6 ps (shift) | same |
 | Key-to-result latency, searches, rehash | as at 1.41 GHz | 13 cycles, 100%, 601 cycles | same bench | sign-off bench |
 | Router against sign-off, 20 worst endpoints | within 2 ps | 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top) | 1.4 ps (bank), 0.5 ps (top) | `make correlate GRADE=1500` |
 | Insert loop setup slack, routed bank | 50 ps or more | +109.2 ps | +103.1 ps | `doc/insert_loop.rst` |
@@ -159,7 +164,7 @@ with the same results or those in `runs/grade_1500.rst`.
 | SLVT share of cells | 28% or less per level | 4.1% (bank), 21.2% (rule store), 22.5% (top) | 4.3% (bank) | `make check-vt GRADE=1500` |
 | Static IR drop | 1.5% per level | 1.20% (bank), 0.38% (rule store), 1.30% (top) | 1.20% (bank), 1.30% (top) | sign-off runs |
 | Partition pins inside their outlines | every pin | bank and rule store, held by `make check-floorplan GRADE=1500` | same | `make check-pins-selftest` |
-| 1.41 GHz layouts unchanged | release 1.0.1's, byte for byte | 12 of 12 equal | | `make check-1410` |
+| 1.41 GHz layouts unchanged | release 1.0.1's, byte for byte | 12 of 12 equal (release 1.1 run) | | `make check-1410` |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates. Flat timing (`make flat-timing`, `make flat-timing-eco`) reads
@@ -167,10 +172,14 @@ every level's final netlist and extraction.
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not made: the release run of both grades from a fresh
-  clone is still to come, so the 1.5 GHz grade's levels are not signed off
-  yet, although their whole runs in the development build pass but for
-  the items named under Status.
+- Release 1.1 was made by one release run per grade, side by side from
+  two fresh clones of one commit, not by one `make release`. The two-grade
+  target last ran whole on `6a9e9b4`, where the 1.41 GHz ECO bank's record
+  check failed on a figure missing from `runs/signoff.csv` and the run was
+  stopped (`runs/release.rst`, section Stopped run of `6a9e9b4`).
+- The smallest margin of the 1.5 GHz grade is the shift-mode hold at FF
+  from `scan_in[1]` into bank 0's first scan flop across the hierarchy,
+  +3.6 ps (+12.3 ps at 1.41 GHz); the func-mode hold there is +6.6 ps.
 - In the 1.41 GHz grade, as released, the router's extraction reads some
   of the top's long wires faster than sign-off's: the insert mask bus from
   column 3 to column 2 by 30 ps, most of it on the launching column's clock
@@ -227,6 +236,7 @@ is read where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make TARGET GRADE=1500` | the same targets for the 1.5 GHz grade, in `build/1500` |
 | `make release-1410`, `make release-1500` | `make release` for one grade |
 | `make check-1410` | the 1.41 GHz layouts against release 1.0.1's sums |
+| `make check-1500` | the 1.5 GHz layouts against release 1.1's sums |
 | `make correlate GRADE=1500` | the router's slack at each level's 20 worst sign-off endpoints against sign-off's |
 | `make macro-clock-atcam_bank` | the bank memories' clock arrivals and the slack on both sides of them |
 
