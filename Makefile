@@ -251,7 +251,7 @@ check-stage-selftest:
 # layouts are built to detailed routing at full size, side by side, with
 # early sign-off, the project's layout checks, the ECO stage and both
 # equivalence proofs; last, the 1.41 GHz layouts are compared with release
-# 1.0.1's.
+# 1.0.1's, and the 1.5 GHz layouts with release 1.1's.
 .PHONY: ci ci-layout ci-grades
 ci:
 	$(MAKE) model-test
@@ -260,7 +260,7 @@ ci:
 	$(MAKE) check-stage-selftest check-1410-selftest
 	$(MAKE) ci-grades
 	$(MAKE) check-selftest check-pins-selftest check-eco-selftest
-	$(MAKE) check-1410-ci
+	$(MAKE) check-1410-ci check-1500-ci
 
 ci-grades:
 	$(MAKE) -j2 --output-sync=recurse ci-layout-1410 ci-layout-1500

@@ -56,6 +56,20 @@ grade-sums-record:
 	test -n "$(RELEASED_COMMIT)"
 	$(grade_sums) record --build $(RELEASED_BUILD) --commit $(RELEASED_COMMIT) --out $(RELEASED_SUMS)
 
+# The 1.5 GHz grade's layouts as released in 1.1, recorded from a build of
+# the release commit (RELEASED_COMMIT) and compared by check-1500.
+RELEASED_1500_SUMS := runs/release_1.1_1500.sums
+.PHONY: check-1500 check-1500-ci grade-sums-record-1500
+check-1500:
+	$(grade_sums) check --build build/1500 --sums $(RELEASED_1500_SUMS)
+
+check-1500-ci:
+	$(grade_sums) check --build build/1500 --sums $(RELEASED_1500_SUMS) --only $(RELEASED_CI)
+
+grade-sums-record-1500:
+	test -n "$(RELEASED_COMMIT)"
+	$(grade_sums) record --build build/1500 --commit $(RELEASED_COMMIT) --grade "1.5 GHz" --out $(RELEASED_1500_SUMS)
+
 # ROUTER AGAINST SIGN-OFF
 # The router's setup slack at the 20 worst endpoints of a sign-off run
 # (CORRELATE_RUN, by default the level's whole run), on the final stage's
