@@ -175,8 +175,9 @@ and routing are judged on the release 1.0 layouts (run record Release 1.0).
        in the ECO bank configuration of both grades, beside the 3% move
        limit.
      - goal ``cells_added_or_resized`` in ``signoff/atcam_bank_eco.toml``
-       and ``signoff/atcam_bank_eco_1500.toml``; the 1.5 GHz ECO bank has
-       194 (``runs/grade_1500.rst``)
+       and ``signoff/atcam_bank_eco_1500.toml``, both passing in the
+       release 1.1 run: 140 at 1.41 GHz and 194 at 1.5 GHz
+       (``runs/release.rst``, section Release 1.1)
    * - G2
      - A 1.5 GHz change to the one RTL or clock-tree script would build
        another 1.41 GHz bank, and the 1.41 GHz ECO would be judged against
@@ -188,7 +189,8 @@ and routing are judged on the release 1.0 layouts (run record Release 1.0).
        flow's. The grade needed no RTL change.
      - ``make check-1410``: the final DEF and GDS of all twelve 1.41 GHz
        layouts equal the sums recorded from a build of ``c00e0a7``
-       (``runs/release_1.0.1.sums``), in the sign-off run; CI compares the
+       (``runs/release_1.0.1.sums``), in the sign-off run (12 of 12 in the
+       release 1.1 run); CI compares the
        eight it builds (``check-1410-ci``); ``check-1410-selftest`` fails on
        a changed DEF, a moved GDS shape and a missing file
    * - G3
