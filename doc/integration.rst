@@ -512,9 +512,11 @@ delay (320 ps) are the same in both grades, so at 0.666 ns the block keeps
 partitions' clk pins lie inside their own outlines in the 1.5 GHz grade;
 the top's pins are the same in both.
 
-Every figure below is the 1.5 GHz grade's, on its layouts of the run
-record 1.5 GHz grade (run 3), with the final stage's extraction, which in
-this grade equals sign-off's. The clock report (``make clock-report
+Both grades are signed off in release 1.1 (release record, section
+Release 1.1), whose 1.5 GHz layouts are those of run 3, byte for byte
+(``make check-1500``). Every figure below is the 1.5 GHz grade's, on its
+layouts of the run record 1.5 GHz grade (run 3), with the final stage's
+extraction, which in this grade equals sign-off's. The clock report (``make clock-report
 GRADE=1500``) over all 62,342 registers in ``func``:
 
 .. list-table::
