@@ -62,8 +62,8 @@ size, with early sign-off, the layout checks, the ECO stage and both
 equivalence proofs, then compares the 1.41 GHz layouts with release
 1.0.1's and the 1.5 GHz layouts with release 1.1's
 (`runs/release_1.1_1500.sums`). It passed on a fresh clone of commit
-`fba2abd` with an empty home folder in 42 minutes, before the 1.5 GHz
-comparison was added.
+`0a9e9e6` with an empty home folder in 38 minutes (8 of 8 layouts equal
+in each grade).
 
 Releases 1.0 (commit `cfc63dd`) and 1.0.1 (commit `c00e0a7`) are kept in
 `runs/release.rst`. From 1.0 to 1.0.1:
