@@ -146,7 +146,9 @@ module atcam_ring_slave (
 
   // READ RETURN CROSSING
   // The toggle and its acknowledge restart from 0 while the core is in reset,
-  // because the core clears its own toggle then.
+  // because the core clears its own toggle then. The toggle's fall can arrive
+  // on the same edge as the core reset state, one edge before the acknowledge
+  // is cleared, so a capture needs the core out of reset to count.
   logic return_rst_n;
   logic toggle_seen;
   logic capture;
@@ -160,7 +162,7 @@ module atcam_ring_slave (
     .q     (toggle_seen)
   );
 
-  assign capture = toggle_seen ^ read_ack;
+  assign capture = (toggle_seen ^ read_ack) & return_rst_n;
 
   always_ff @(posedge ring_clk) begin
     if (!return_rst_n) begin

@@ -1778,6 +1778,7 @@ module atcam_tb;
     logic [31:0] data;
     int ticket;
     int first_access;
+    int collects [16];
     minimum_ns = 8.0 * RING_PERIOD_NS;
     key_mode = KEYS_MIXED;
     wait_ready();
@@ -1880,6 +1881,25 @@ module atcam_tb;
       wait_cycles(30);
       check_reg(REG_THRESHOLD);
     end
+
+    // core reset after an odd number of completed reads: no read completes,
+    // so every collect during and after the reset finds nothing ready
+    ring_idle();
+    core_reset(minimum_ns);
+    read_after_reset(REG_VERSION, data);
+    ring_idle();
+    for (int i = 0; i < 16; i++)
+      collects[i] = ring_send(make_header(OP_COLLECT, REG_VERSION), 32'h0);
+    repeat (4)
+      @(posedge ring_clk);
+    core_reset(minimum_ns);
+    for (int i = 0; i < 16; i++) begin
+      ring_wait(collects[i]);
+      if (frame_status(collects[i]) != 2)
+        fail($sformatf("collect %0d around a core reset got status %0d with no read in flight", i,
+                       frame_status(collects[i])));
+    end
+    wait_ready();
 
     // R5: after every reset above the table was empty or as written; now
     // hammer the all-zero and all-one keys on an empty table
