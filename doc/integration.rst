@@ -291,42 +291,10 @@ Resets
 Both resets are asynchronous and active low at the pins. Each is
 synchronized in two stages into its own domain, and the flops reset
 synchronously, so the synchronized reset asserts two cycles after the pin.
-Either reset can be asserted alone (interface document, section Resets).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 70
-
-   * - Pin
-     - Domain
-     - Effect
-   * - ``rst_n``
-     - ``clk``
-     - Keys are ignored and ``res_valid`` is 0. The banks are emptied and
-       the registers return to their reset values. The rule store writes
-       every ID row and is busy for 256 ``clk`` cycles, and a command in
-       that time gets code 1. The ring keeps forwarding, and write and read
-       requests get status 2.
-   * - ``ring_rst_n``
-     - ``ring_clk``
-     - ``ring_out_valid`` is 0 and the ring input is ignored. The overflow
-       flag, the ready bit and the read data are cleared. The core keeps
-       its rules and finishes a command in progress.
-
-* Each reset must be held for at least 8 ``ring_clk`` cycles (32 ns) with
-  both clocks running. The longest chain, a reset reaching the other
-  domain's side of the FIFO, takes 18.1 ns for ``rst_n`` and 14.8 ns for
-  ``ring_rst_n`` (design plan, section Resets).
-* Keys are accepted from the second ``clk`` cycle after the first edge at
-  which ``rst_n`` is sampled high. Frames are taken from the second
-  ``ring_clk`` cycle after the first edge at which ``ring_rst_n`` is sampled
-  high. Up to 4 ``ring_clk`` cycles after ``rst_n`` rises, a request frame
-  can get status 1 or 2.
-* Either reset empties the FIFO from both sides, and entries in it at the
-  start of the reset are lost. The documents set no order between the two
-  resets.
-* The reset pins are bounded to 709 ps into their synchronizers, with no
-  hold check. In ``shift`` both are held released.
+What each reset does, its minimum length, and when the ports accept again
+are given in the interface document, section Resets. The reset pins are
+bounded to 709 ps into their synchronizers, with no hold check, and in
+``shift`` both are held released.
 
 Scan
 ====

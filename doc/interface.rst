@@ -274,6 +274,7 @@ Register map
 
 Registers are reached over the ring with 16-bit word addresses and 32-bit
 data. A read of an unmapped address returns 0 and a write to one is ignored.
+Bits outside a register's fields are ignored on write and read as 0.
 Writes to read-only registers are ignored, except for the clear of
 ``STATUS[2]``.
 
@@ -378,8 +379,6 @@ unmapped, and a write to one is ignored without setting ``STATUS[2]``.
      - spare bank
    * - [23:16]
      - region map, the bank of region r at [17+2r:16+2r]
-   * - other
-     - 0
 
 The reset value holds busy (initialization), spare bank 3 and region r mapped
 to bank r. Busy drops when the 256-cycle initialization ends, which gives
@@ -400,8 +399,12 @@ Op     Command        Action
 1      insert         insert the staged rule into entry ``[26:16]``
 2      migrate        rehash region ``[26:25]`` into the spare bank
 3      read entry     load entry ``[26:16]`` into READ_VALUE, READ_MASK and
-                      READ_ID
+                      READ_ID when it finishes
 =====  =============  =====================================================
+
+Software reads READ_VALUE, READ_MASK and READ_ID after RESULT shows the read
+entry's ``done``. A read that the core serves earlier returns the previous
+entry.
 
 =====  ===============  ===================================================
 Code   Name             Meaning
@@ -415,7 +418,7 @@ Code   Name             Meaning
 6      aborted          the migration met bank-full and was undone
 =====  ===============  ===================================================
 
-An accepted command clears ``done`` and sets it, with its code, when it
+An accepted command clears ``done`` and the code, and sets them when it
 finishes. A refused command (code 1 or 5) sets ``done`` and its code at once
 and does nothing else. ``stash`` and ``slot`` change only when a single insert
 finishes with code 0, so they always give the slot of the last rule inserted
@@ -434,6 +437,8 @@ A migration of region ``r`` runs with the spare as target and sets
 to the former spare, maps the region that pointed at the spare to the old bank
 and makes the old bank the spare. On an abort the top clears the spare and
 keeps the map. Either way ``STATUS[1]`` drops when RESULT reports the finish.
+A STATUS or STASH_COUNT read served within 12 ``clk`` cycles of the finish can
+still show the cleared bank's old overflow bit and stash count.
 
 Position writes
 ---------------
@@ -567,12 +572,15 @@ Resets
 
 Each reset must be held for at least 8 ``ring_clk`` cycles (32 ns), with both
 clocks running. While the logic behind a port is in reset, that port accepts
-nothing.
+nothing. Either reset can be asserted alone, and the two can overlap in either
+order.
 
 Core reset alone
 ----------------
 
-* Keys are ignored and ``res_valid`` is 0. A key is accepted from the second
+* From the second ``clk`` edge after the first edge at which ``rst_n`` is
+  sampled low, ``res_valid`` is 0 and the keys in flight get no result.
+  Results due earlier are delivered. A key is accepted from the second
   ``clk`` cycle after the first edge at which ``rst_n`` is sampled high,
   and keys in earlier cycles get no result.
 * The banks are emptied, and the positions, the region map, the spare (bank
@@ -583,7 +591,9 @@ Core reset alone
 * The ring node keeps forwarding. Write and read request frames get status 2
   until the ring domain sees the core out of reset, up to 4 ``ring_clk``
   cycles after ``rst_n`` rises, so a frame in that time can get either status
-  1 or 2.
+  1 or 2. Request frames can still get status 1 up to 4 ``ring_clk`` cycles
+  after ``rst_n`` falls, and a request that gets status 1 after ``rst_n``
+  falls is lost with the FIFO.
 * The FIFO is emptied from both sides. The ring domain keeps its overflow
   flag, ready bit and read data, and a collect still returns the data if it
   is ready. A read request lost in the FIFO never sets the ready bit.
@@ -591,9 +601,12 @@ Core reset alone
 Ring reset alone
 ----------------
 
-* ``ring_out_valid`` is 0 and the ring input is ignored. Words on the ring
-  during the reset are lost. Frames are taken from the second ``ring_clk``
-  cycle after the first edge at which ``ring_rst_n`` is sampled high.
+* Words sampled at the first ``ring_clk`` edge at which ``ring_rst_n`` is
+  sampled low and at the next edge are still forwarded, and a write or read
+  request among them can be taken and is then applied or lost. From the edge
+  after, ``ring_out_valid`` is 0 and the input is ignored. Frames are taken
+  from the second ``ring_clk`` cycle after the first edge at which
+  ``ring_rst_n`` is sampled high.
 * The overflow flag, the ready bit and the read data are cleared.
 * The FIFO is emptied from both sides, and the core holds its pops until it
   sees the ring out of reset. Entries in the FIFO at the start of the reset

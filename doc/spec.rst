@@ -427,22 +427,10 @@ reaches a bank. A single register per column had to carry the reset up to
 600 um in one cycle, and the rule store's reset pin leaves the top only
 about 370 ps.
 
-* A core reset alone empties the banks, resets the positions, the region map,
-  the spare, the threshold and the register file, and restarts the rule store's
-  initialization. ``res_valid`` stays low and keys are ignored. The ring
-  slave keeps forwarding and answers write and read request frames as not
-  ready. The FIFO is emptied from both sides. The ring domain keeps its sticky
-  overflow flag and its read data.
-* A ring reset alone holds ``ring_out_valid`` low, ignores the ring input,
-  clears the sticky overflow flag, the read data and its ready bit, and empties
-  the FIFO from both sides. The core keeps running, including a command in
-  progress, and only its FIFO read side is cleared.
-
-Entries in the FIFO at the start of either reset are lost.
-
-Both resets must be held for at least 8 ``ring_clk`` cycles (32 ns) with both
-clocks running. The longest chain is a reset reaching the other domain's FIFO
-side:
+What each reset alone does at the ports and registers, and when they accept
+again, is given in the interface document, section Resets. The minimum reset
+length of 8 ``ring_clk`` cycles (32 ns) covers the longest chain, a reset
+reaching the other domain's FIFO side:
 
 * up to 3 edges of its own clock for the two-stage synchronizer, since the
   first stage can miss the edge after the pin falls
