@@ -38,6 +38,14 @@ set hold_trim_margin 25
 # into an endpoint with less than 50 ps of setup slack are sized down too.
 set hold_trim_setup_below 50
 
+# After the ring slave change the top missed hold in sign-off by 0.9 ps on a
+# scan path into column 3's gated insert registers, which the trim had left
+# at 25.2 ps on the router's extraction, and four more endpoints there kept
+# under 2 ps. The router reads these paths about 26 ps better for hold than
+# sign-off, as it reads the bus into column 2 30 ps better for setup, so the
+# trim on the paths short of setup keeps the 25 ps margin plus that 30 ps.
+set hold_trim_setup_margin 55
+
 # The placement after the clk pin move left the insert bus between columns
 # 1 and 0 at +1.5 ps of setup on the routed wires (+0.3 ps in sign-off): its
 # launching column is clocked about 117 ps after the capturing one, and the

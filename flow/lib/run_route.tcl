@@ -44,8 +44,9 @@ if {[file size $drc_report] > 0} {
 # A level that names ports in hold_trim_ports has its delay cells on those
 # paths, and with hold_trim_setup_below on the paths into endpoints short of
 # that setup slack, sized down where the extracted hold slack allows, and
-# the touched nets are routed again. Only the swapped cells are legalized,
-# so that a wider one moves off its neighbours and the rest stay.
+# the touched nets are routed again. The latter keep hold_trim_setup_margin
+# where a level sets it. Only the swapped cells are legalized, so that a
+# wider one moves off its neighbours and the rest stay.
 if {[info exists hold_trim_ports]} {
   source flow/lib/eco.tcl
   source flow/lib/hold_trim.tcl
@@ -59,7 +60,11 @@ if {[info exists hold_trim_ports]} {
   global_route -start_incremental
   trim_hold_cells [hold_cells_from $hold_trim_ports] $hold_trim_cells $hold_trim_margin
   if {[info exists hold_trim_setup_below]} {
-    trim_hold_cells [hold_cells_to_short_endpoints $hold_trim_setup_below] $hold_trim_cells $hold_trim_margin
+    set short_path_margin $hold_trim_margin
+    if {[info exists hold_trim_setup_margin]} {
+      set short_path_margin $hold_trim_setup_margin
+    }
+    trim_hold_cells [hold_cells_to_short_endpoints $hold_trim_setup_below] $hold_trim_cells $short_path_margin
   }
   place_changed_cells $cell_state
   global_route -end_incremental
