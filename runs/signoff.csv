@@ -2,35 +2,35 @@ name,figure,value
 atcam,bench_latency_cycles,13
 atcam,bench_rehash_cycles,565
 atcam,bench_search_rate_pct,100
-atcam,cell_area_um2,3301.87
+atcam,cell_area_um2,3249.3
 atcam,core_area_um2,174421
 atcam,die_area_um2,176958
 atcam,excepted_endpoints,384
 atcam,exceptions,25
-atcam,hold_slack_ns,0.010089
+atcam,hold_slack_ns,0.011528
 atcam,max_delays_ns,0.709
 atcam,period_ns,0.709
 atcam,power_mw,914.516
-atcam,setup_slack_ns,0.019561
-atcam,synth_cells,9202
+atcam,setup_slack_ns,0.063515
+atcam,synth_cells,9215
 atcam,timed_endpoints,19899
-atcam,wire_length_um,600844
+atcam,wire_length_um,592161
 atcam-1500,bench_latency_cycles,13
 atcam-1500,bench_rehash_cycles,601
 atcam-1500,bench_search_rate_pct,100
-atcam-1500,cell_area_um2,3225.56
+atcam-1500,cell_area_um2,3307.3
 atcam-1500,core_area_um2,174421
 atcam-1500,die_area_um2,176958
 atcam-1500,excepted_endpoints,384
 atcam-1500,exceptions,25
-atcam-1500,hold_slack_ns,0.01115
+atcam-1500,hold_slack_ns,0.010702
 atcam-1500,max_delays_ns,0.666
 atcam-1500,period_ns,0.666
 atcam-1500,power_mw,959.859
-atcam-1500,setup_slack_ns,0.040747
-atcam-1500,synth_cells,9221
+atcam-1500,setup_slack_ns,0.025587
+atcam-1500,synth_cells,9216
 atcam-1500,timed_endpoints,19899
-atcam-1500,wire_length_um,593773
+atcam-1500,wire_length_um,599128
 atcam-eco,bench_latency_cycles,13
 atcam-eco,bench_rehash_cycles,565
 atcam-eco,bench_search_rate_pct,100
