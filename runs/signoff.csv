@@ -34,35 +34,35 @@ atcam-1500,wire_length_um,599128
 atcam-eco,bench_latency_cycles,13
 atcam-eco,bench_rehash_cycles,565
 atcam-eco,bench_search_rate_pct,100
-atcam-eco,cell_area_um2,3301.87
+atcam-eco,cell_area_um2,3249.3
 atcam-eco,core_area_um2,174421
 atcam-eco,die_area_um2,176958
 atcam-eco,excepted_endpoints,384
 atcam-eco,exceptions,25
-atcam-eco,hold_slack_ns,0.010089
+atcam-eco,hold_slack_ns,0.011528
 atcam-eco,max_delays_ns,0.709
 atcam-eco,period_ns,0.709
 atcam-eco,power_mw,914.111
-atcam-eco,setup_slack_ns,0.019561
-atcam-eco,synth_cells,9202
+atcam-eco,setup_slack_ns,0.063515
+atcam-eco,synth_cells,9215
 atcam-eco,timed_endpoints,19899
-atcam-eco,wire_length_um,600839
+atcam-eco,wire_length_um,592161
 atcam-eco-1500,bench_latency_cycles,13
 atcam-eco-1500,bench_rehash_cycles,601
 atcam-eco-1500,bench_search_rate_pct,100
-atcam-eco-1500,cell_area_um2,3225.56
+atcam-eco-1500,cell_area_um2,3307.3
 atcam-eco-1500,core_area_um2,174421
 atcam-eco-1500,die_area_um2,176958
 atcam-eco-1500,excepted_endpoints,384
 atcam-eco-1500,exceptions,25
-atcam-eco-1500,hold_slack_ns,0.01115
+atcam-eco-1500,hold_slack_ns,0.010702
 atcam-eco-1500,max_delays_ns,0.666
 atcam-eco-1500,period_ns,0.666
 atcam-eco-1500,power_mw,959.419
-atcam-eco-1500,setup_slack_ns,0.040747
-atcam-eco-1500,synth_cells,9221
+atcam-eco-1500,setup_slack_ns,0.025587
+atcam-eco-1500,synth_cells,9216
 atcam-eco-1500,timed_endpoints,19899
-atcam-eco-1500,wire_length_um,593773
+atcam-eco-1500,wire_length_um,599128
 atcam_bank,bench_bank_latency_cycles,8
 atcam_bank,cell_area_um2,8843.95
 atcam_bank,core_area_um2,22285.1
