@@ -193,7 +193,7 @@ signoff_whole = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run signoff/
 
 .PHONY: signoff release
 # GRADE=1500 signs off the 1.5 GHz grade; the 1.41 GHz grade's run also
-# compares its layouts with release 1.0.1's.
+# compares its layouts with release 1.1.1's.
 signoff:
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) final || touch $(BUILD)/signoff.failed
@@ -250,8 +250,8 @@ check-stage-selftest:
 # run once, since both grades share the RTL and benches; then each grade's
 # layouts are built to detailed routing at full size, side by side, with
 # early sign-off, the project's layout checks, the ECO stage and both
-# equivalence proofs; last, the 1.41 GHz layouts are compared with release
-# 1.0.1's, and the 1.5 GHz layouts with release 1.1's.
+# equivalence proofs; last, both grades' layouts are compared with release
+# 1.1.1's.
 .PHONY: ci ci-layout ci-grades
 ci:
 	$(MAKE) model-test

@@ -1,6 +1,6 @@
 # SPEED GRADES
 # The released 1.41 GHz grade is built by the rules above as they stand, so
-# that its layouts stay those of release 1.0.1. Another grade (GRADE=1500)
+# that its partitions stay those of release 1.0.1. Another grade (GRADE=1500)
 # runs the same rules in build/GRADE, from constraints/GRADE, and its stages
 # run each flow script through flow/grades/stage.tcl, which sources the
 # grade's own settings (flow/grades/GRADE/) after the flow's. The grade's
@@ -33,22 +33,21 @@ handoff_signoff_eco := $(SIGNOFF_OUT)/atcam-eco-$(GRADE)
 endif
 
 # THE RELEASED 1.41 GHZ LAYOUTS
-# The partitions of both revisions must build release 1.0.1's final DEF and
-# GDS. The top's ring slave has changed since, so its layouts are compared
-# once they are recorded again. check-1410 compares the partitions' sums,
-# and check-1410-ci those that the CI run builds.
-RELEASED_SUMS := runs/release_1.0.1.sums
+# Every 1.41 GHz level of both revisions must build release 1.1.1's final
+# DEF and GDS, whose partitions are release 1.0.1's. The sums were recorded
+# from a build of its commit; check-1410 compares all of them, and
+# check-1410-ci those that the CI run builds.
+RELEASED_SUMS := runs/release_1.1.1.sums
 RELEASED_BUILD := build
 RELEASED_CI := $(foreach l,atcam_bank atcam_rstore atcam eco/atcam_bank,$(l)/final.def $(l)/final.gds)
-RELEASED_PARTITIONS := $(foreach l,atcam_bank atcam_rstore eco/atcam_bank eco/atcam_rstore,$(l)/final.def $(l)/final.gds)
 grade_sums = $(or $(PYTHON_EXE),python3) scripts/grade_sums.py
 
 .PHONY: check-1410 check-1410-ci check-1410-selftest grade-sums-record
 check-1410:
-	$(grade_sums) check --build $(RELEASED_BUILD) --sums $(RELEASED_SUMS) --only $(RELEASED_PARTITIONS)
+	$(grade_sums) check --build $(RELEASED_BUILD) --sums $(RELEASED_SUMS)
 
 check-1410-ci:
-	$(grade_sums) check --build $(RELEASED_BUILD) --sums $(RELEASED_SUMS) --only $(filter $(RELEASED_CI),$(RELEASED_PARTITIONS))
+	$(grade_sums) check --build $(RELEASED_BUILD) --sums $(RELEASED_SUMS) --only $(RELEASED_CI)
 
 check-1410-selftest:
 	$(grade_sums) selftest
@@ -58,15 +57,15 @@ grade-sums-record:
 	test -n "$(RELEASED_COMMIT)"
 	$(grade_sums) record --build $(RELEASED_BUILD) --commit $(RELEASED_COMMIT) --out $(RELEASED_SUMS)
 
-# The 1.5 GHz grade's layouts as released in 1.1, recorded from a build of
-# the release commit (RELEASED_COMMIT). check-1500 compares the partitions'.
-RELEASED_1500_SUMS := runs/release_1.1_1500.sums
+# The 1.5 GHz grade's layouts as released in 1.1.1, recorded from a build
+# of the release commit (RELEASED_COMMIT) and compared by check-1500.
+RELEASED_1500_SUMS := runs/release_1.1.1_1500.sums
 .PHONY: check-1500 check-1500-ci grade-sums-record-1500
 check-1500:
-	$(grade_sums) check --build build/1500 --sums $(RELEASED_1500_SUMS) --only $(RELEASED_PARTITIONS)
+	$(grade_sums) check --build build/1500 --sums $(RELEASED_1500_SUMS)
 
 check-1500-ci:
-	$(grade_sums) check --build build/1500 --sums $(RELEASED_1500_SUMS) --only $(filter $(RELEASED_CI),$(RELEASED_PARTITIONS))
+	$(grade_sums) check --build build/1500 --sums $(RELEASED_1500_SUMS) --only $(RELEASED_CI)
 
 grade-sums-record-1500:
 	test -n "$(RELEASED_COMMIT)"
