@@ -59,7 +59,7 @@ model = ["views/fakeram_256x128.v"]
 # PIN TIMING
 [[timing.offset]]
 name = ["u_key_dist.k0_*"]
-reason = "K0 is clocked from the gated branch of the trunk's north tap, 25 ps after the result registers' mean arrival at SS in the clock report, which the key input path uses; K0 to K1 is timed with that clock and meets setup"
+reason = "K0 is clocked from the gated branch of the trunk's north tap, 14 ps after the result registers' mean arrival at SS in the clock report, which the key input path uses; K0 to K1 is timed with that clock and meets setup"
 
 # CROSSINGS
 [[crossing]]
