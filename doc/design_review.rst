@@ -186,13 +186,15 @@ and routing are judged on the release 1.0 layouts (run record Release 1.0).
      - The 1.41 GHz grade runs the flow's scripts as released; the 1.5 GHz
        grade's differences are its own constraints and settings files
        (``constraints/1500``, ``flow/grades/1500``), sourced after the
-       flow's. The grade needed no RTL change.
+       flow's. The grade needed no RTL change. The later ring slave change
+       and the top's hold margin touch the top alone.
      - ``make check-1410``: the final DEF and GDS of all twelve 1.41 GHz
-       layouts equal the sums recorded from a build of ``c00e0a7``
-       (``runs/release_1.0.1.sums``), in the sign-off run (12 of 12 in the
-       release 1.1 run); CI compares the
-       eight it builds (``check-1410-ci``); ``check-1410-selftest`` fails on
-       a changed DEF, a moved GDS shape and a missing file
+       layouts equal the sums recorded from the release 1.1.1 build
+       (``runs/release_1.1.1.sums``), whose bank, rule store and ECO bank
+       sums are those of release 1.0.1 (``runs/release_1.0.1.sums``),
+       compared in the release 1.1.1 run; CI compares the eight it builds
+       (``check-1410-ci``); ``check-1410-selftest`` fails on a changed DEF,
+       a moved GDS shape and a missing file
    * - G3
      - A register moved for timing was covered by vectors alone, which can
        miss a search that reads a row in the cycle a new rule becomes valid.

@@ -11,17 +11,14 @@ what the chip needs to place, clock, reset, test and power the block, with
 each figure's source. The ports, registers and ordering rules are those of
 the interface document, and the design itself is in the design plan.
 
-Every figure below was measured on the layouts that release 1.0.1 hands
-off: the top's ninth layout (run record Top level sign-off, section Ninth
-run), the bank's fourth run (run record Bank sign-off runs, section Fourth
-run) and the rule store's run on its 340 x 116 um outline (run record Rule
-store sign-off runs, section Outline at 64%). The top's figures are those
-of its whole sign-off run within the release run of 1.0.1 (release
-record, section Release 1.0.1), and the hand-off views are those that the
-release run built. The ninth layout differs from the eighth only in
-56 data-path cells that the route stage sized after routing: the placement
-and the clock tree are the eighth's, so the clock figures below are the
-same on both.
+Every figure below was measured on the layouts that release 1.1.1 hands
+off: the top's eleventh layout (run record Top level sign-off, section
+Eleventh run), the bank's fourth run (run record Bank sign-off runs,
+section Fourth run) and the rule store's run on its 340 x 116 um outline
+(run record Rule store sign-off runs, section Outline at 64%). The top's
+figures are those of its whole sign-off run within the release run of
+1.1.1 (release record, section Release 1.1.1), and the hand-off views are
+those that the release run built.
 
 Outline and pins
 ================
@@ -146,28 +143,29 @@ every input with a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
 In ``func`` every ``scan_out`` pin is an AND of its chain's end with
 ``scan_en``, so it is constant and the nominal budget times no path.
 
-The reference at the top's port registers was 502.2 ps at SS, 375.8 ps at
-TT and 303.8 ps at FF after the ``clk`` pin (sign-off's report of the top's
-ninth layout). The budgets hold as written when the chip's tree clocks the
+The reference at the top's port registers was 504.5 ps at SS, 377.9 ps at
+TT and 305.9 ps at FF after the ``clk`` pin (sign-off's report of the top's
+eleventh layout). The budgets hold as written when the chip's tree clocks the
 neighbouring registers at that arrival, that is, balanced to the block's
 insertion delay rather than to the ``clk`` pin.
 
 Timed flat across the whole hierarchy, against the hierarchy's mean arrival
 rather than the top's port registers, the block keeps +23.2 ps of setup at
-SS and +8.2 ps of hold at FF (``make flat-timing`` on the top's ninth
-layout, in the release run). The worst setup path is a bank's memory read
-into its way-hit register. The top's own worst, the insert mask bus from
-column 3 to column 2, meets setup by +19.6 ps in its sign-off run.
+SS and +8.2 ps of hold at FF (``make flat-timing`` on the top's eleventh
+layout). The worst setup path is a bank's memory read into its way-hit
+register, and the worst hold path a bank's grant register into a memory's
+write port. The top's own worst, the merge from bank 1's R1 register into
+the merged ID, meets setup by +63.5 ps in its sign-off run.
 
 Clock insertion delay
 =====================
 
 The chip's tree balances the block by its insertion delay from the ``clk``
 pin. The figures below come from the clock report (``make clock-report``)
-on the top's ninth layout (run record Top level sign-off, section Ninth
-run) and the partitions' layouts of release 1.0, with the router's
+on the top's eleventh layout (run record Top level sign-off, section
+Eleventh run) and the partitions' layouts of release 1.0, with the router's
 extraction, over the clock pins of all 62,342 registers of the hierarchy in
-``func``. The latest arrivals (571.0 ps at SS) are the top's insert bus
+``func``. The latest arrivals (585.0 ps at SS) are the top's insert bus
 registers of the last column, which drive the insert pins of bank 3 and the
 rule store from behind their clock gate. The memories' clock pins are
 not counted, since they hang on their partition's register tree.
@@ -182,34 +180,34 @@ not counted, since they hang on their partition's register tree.
      - K0 mean (ps)
      - O mean (ps)
    * - SS
-     - 441.9
-     - 498.9
-     - 571.0
-     - 528.1
-     - 500.9
+     - 444.0
+     - 501.8
+     - 585.0
+     - 518.9
+     - 504.5
    * - TT
-     - 331.1
-     - 369.8
-     - 433.6
-     - 384.1
-     - 370.0
+     - 333.2
+     - 372.2
+     - 448.6
+     - 380.0
+     - 372.1
    * - FF
-     - 257.2
-     - 297.0
-     - 357.2
-     - 302.3
-     - 294.4
+     - 258.3
+     - 299.0
+     - 371.9
+     - 301.6
+     - 295.8
 
 K0, the key input register, hangs on the gated branch of the trunk's north
-tap. It is clocked 27 ps after O, the result register, at SS (14 ps at TT
-and 8 ps at FF), and 29 ps after the hierarchy's mean at SS. Sign-off lists
+tap. It is clocked 14 ps after O, the result register, at SS (8 ps at TT
+and 6 ps at FF), and 17 ps after the hierarchy's mean at SS. Sign-off lists
 K0's registers as clocked apart for pin timing, so the port registers' mean
 is O's. No early branch for K0 or O is built.
 
 The hand-off timing models carry the insertion delay in their clock tree
 arcs and their clock-to-output arcs (``make check-handoff``). The figures
 below are those of the functional models in the hand-off of the top's
-ninth layout with sign-off's extraction, at the tables' first index (no
+eleventh layout with sign-off's extraction, at the tables' first index (no
 slew at ``clk``, no load beyond the pin):
 
 .. list-table::
@@ -221,23 +219,23 @@ slew at ``clk``, no load beyond the pin):
      - ``ring_clk`` tree, min to max (ps)
      - ``ring_clk`` to outputs (ps)
    * - SS
-     - 430.8 to 590.7
-     - 632.3 to 755.6
-     - 54.5 to 207.8
-     - 306.3 to 426.1
+     - 433.0 to 616.5
+     - 610.6 to 719.6
+     - 55.6 to 191.3
+     - 302.9 to 441.3
    * - TT
-     - 324.2 to 452.7
-     - 460.6 to 542.5
-     - 40.8 to 153.1
-     - 207.3 to 282.9
+     - 325.2 to 478.2
+     - 445.9 to 521.1
+     - 42.0 to 137.0
+     - 206.1 to 295.0
    * - FF
-     - 250.7 to 374.8
-     - 360.5 to 419.7
-     - 33.0 to 122.7
-     - 151.5 to 203.4
+     - 251.2 to 399.1
+     - 350.2 to 407.6
+     - 33.9 to 107.3
+     - 150.0 to 213.3
 
 The shift models carry the same tree delays, and their ``clk`` arcs reach
-2,381.1 ps at SS through the scan outputs' paths. The models are nominal
+2,145.6 ps at SS through the scan outputs' paths. The models are nominal
 and leave out the constraints' driving cell on ``clk``, so the chip's
 timing applies its own derates and driving cell.
 
@@ -363,7 +361,7 @@ memory is taken to draw 2.5 mW (``ram_1r1w_128x64``) or 4.0 mW
      - 1.02% (at ``u_bank0``)
      - 1.25% (at ``u_rstore``)
      - 1.5%
-     - top, ninth layout
+     - top, eleventh layout
    * - bank
      - 1.15%
      - 1.13%
@@ -388,7 +386,7 @@ memory is taken to draw 2.5 mW (``ram_1r1w_128x64``) or 4.0 mW
 The sums add each level's worst point, which is the pessimistic reading.
 The per-rail figures are from each run's sign-off report, and the run
 records give the worst rail (1.25%, 1.15% and 0.50%). The block draws
-914.6 mW with its partitions in the top's ninth layout. The bank's own run
+914.8 mW with its partitions in the top's eleventh layout. The bank's own run
 gives 191.7 mW and the rule store's 136.2 mW. Sign-off does not judge current density, and
 the kit's technology LEF sets no limit for it.
 
@@ -398,7 +396,7 @@ Threshold voltage mix
 Cells are RVT by default, with LVT and SLVT on critical paths, and SLVT
 stays at or below 28% of the logic cells at each level. The shares below
 are those of ``make check-vt`` on the routed layouts above (taps, fill and
-macros not counted), the top's from its ninth layout.
+macros not counted), the top's from its eleventh layout.
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +407,10 @@ macros not counted), the top's from its ninth layout.
      - RVT
      - SLVT share
    * - top
-     - 5,572
-     - 5,891
-     - 14,518
-     - 21.4%
+     - 5,448
+     - 3,973
+     - 14,243
+     - 23.0%
    * - bank (each)
      - 2,323
      - 5,620
@@ -458,11 +456,11 @@ The ECO keeps the floorplan, macros, pins and clock tree, so the outline
 and pins are those of the base revision, and the top's layout is the base
 top's with the ECO bank inside. Each bank gains one register on an
 existing clock leaf, so the clock report counts 62,346 registers, and the
-insertion delay equals the base's to a tenth of a picosecond at every
-corner. The ECO top's whole sign-off run gives the base's slack (+45.0 ps
-setup, +10.3 ps hold), a static drop of 1.25% and 914.1 mW, and flat
-timing reads +18.1 ps of setup at SS (run record ECO on the bank, section
-Whole sign-off run of the ECO top). Its views come from the same rules
+insertion delay's minimum and maximum equal the base's at every corner (the
+mean rises by at most 0.1 ps). The ECO top's whole sign-off run gives the
+base's slack (+63.5 ps setup, +11.5 ps hold), a static drop of 1.25% and
+914.4 mW, and timing across its hierarchy reads +23.2 ps of setup at SS and
++8.2 ps of hold at FF (release record, section Release 1.1.1). Its views come from the same rules
 with ``HANDOFF_REVISION=eco``.
 
 1.5 GHz grade
@@ -472,7 +470,7 @@ The block comes in two speed grades of the same function, pins and
 outline: the released 1.41 GHz grade (``clk`` at 0.709 ns) and a 1.5 GHz
 grade (``clk`` at 0.666 ns at SS, 0.63 V, 100 C), built with ``GRADE=1500``
 in ``$(BUILD)/1500`` from its own constraints (``constraints/1500``) and
-flow settings (``flow/grades/1500``). The 1.41 GHz layouts are those of
+flow settings (``flow/grades/1500``). The 1.41 GHz partitions are those of
 release 1.0.1, byte for byte (``make check-1410``). Ring, scan shift,
 uncertainties, derates, the key input delay (285 ps) and the result output
 delay (320 ps) are the same in both grades, so at 0.666 ns the block keeps
@@ -480,11 +478,11 @@ delay (320 ps) are the same in both grades, so at 0.666 ns the block keeps
 partitions' clk pins lie inside their own outlines in the 1.5 GHz grade;
 the top's pins are the same in both.
 
-Both grades are signed off in release 1.1 (release record, section
-Release 1.1), whose 1.5 GHz layouts are those of run 3, byte for byte
-(``make check-1500``). Every figure below is the 1.5 GHz grade's, on its
-layouts of the run record 1.5 GHz grade (run 3), with the final stage's
-extraction, which in this grade equals sign-off's. The clock report (``make clock-report
+Both grades are signed off in release 1.1.1 (release record, section
+Release 1.1.1), whose 1.5 GHz layouts are run 3's partitions and run 4's
+top, byte for byte (``make check-1500``). Every figure below is the 1.5 GHz
+grade's, on its layouts of the run record 1.5 GHz grade (runs 3 and 4),
+with the final stage's extraction, which in this grade equals sign-off's. The clock report (``make clock-report
 GRADE=1500``) over all 62,342 registers in ``func``:
 
 .. list-table::
@@ -497,25 +495,25 @@ GRADE=1500``) over all 62,342 registers in ``func``:
      - K0 mean (ps)
      - O mean (ps)
    * - SS
-     - 464.1
-     - 519.4
-     - 568.0
-     - 566.2
-     - 527.4
+     - 456.0
+     - 506.1
+     - 597.0
+     - 531.8
+     - 508.9
    * - TT
-     - 341.0
-     - 386.6
-     - 418.3
-     - 416.6
-     - 391.7
+     - 334.3
+     - 376.5
+     - 460.4
+     - 390.8
+     - 377.2
    * - FF
-     - 260.9
-     - 311.8
-     - 341.6
-     - 330.6
-     - 313.0
+     - 258.0
+     - 303.4
+     - 382.9
+     - 310.1
+     - 301.0
 
-K0 is clocked 39 ps after O at SS (25 ps at TT and 18 ps at FF), and its
+K0 is clocked 23 ps after O at SS (14 ps at TT and 9 ps at FF), and its
 constraint entry in the grade's top configuration says so. The functional
 hand-off models of the base revision (``make handoff GRADE=1500``), at the
 tables' first index:
@@ -528,33 +526,35 @@ tables' first index:
      - ``clk`` to output arcs (ps)
      - ``ring_clk`` tree (ps)
    * - SS
-     - 440.4 to 569.7
-     - 615.2 to 695.2
-     - 50.0 to 210.2
+     - 433.5 to 598.8
+     - 573.6 to 640.9
+     - 53.3 to 182.9
    * - TT
-     - 324.9 to 419.7
-     - 452.4 to 504.3
-     - 38.1 to 155.0
+     - 318.5 to 462.3
+     - 422.7 to 468.9
+     - 40.6 to 132.6
    * - FF
-     - 249.7 to 343.7
-     - 356.7 to 398.6
-     - 31.3 to 124.2
+     - 247.1 to 384.7
+     - 334.9 to 369.1
+     - 33.4 to 104.3
 
 The hand-off constraints timed on the hand-off views alone give every
 port sign-off's worst setup and hold slack to 0.00 ps at SS, TT and FF in
 both modes (``HAND-OFF TIMING CHECK PASS``). The top's sign-off run gives
-+40.7 ps setup and +11.2 ps hold, a static drop of 1.30% and 959.9 mW
-(against 914.6 mW at 1.41 GHz); the top's own cells are 22.5% SLVT, the
-bank's 4.1% and the rule store's 21.2%. The partitions' port budgets of the
++25.6 ps setup and +10.7 ps hold, a static drop of 1.30% and 959.6 mW
+(against 914.8 mW at 1.41 GHz); the top's own cells are 25.4% SLVT, the
+bank's 4.1% and the rule store's 21.2%. Timed across the hierarchy, the
+grade keeps +15.2 ps of setup at SS, on the key input into K0, and +6.6 ps
+of hold at FF in both modes, inside bank 0. The partitions' port budgets of the
 grade are in the port budget notes, section "1.5 GHz grade".
 
 The ECO revision of the grade (``make handoff HANDOFF_REVISION=eco
 GRADE=1500``) has the same model figures at every corner in both modes and
 passes the same checks (0.00 ps at every port), since its top is the base
 top's layout with the ECO bank's views, whose abstract equals the base
-bank's. Its whole run gives +40.7 ps setup, +11.2 ps hold, 1.30% static
-drop and 959.4 mW, and timing across its hierarchy +22.6 ps of setup at SS
-and +6.6 ps of hold at FF.
+bank's. Its whole run gives +25.6 ps setup, +10.7 ps hold, 1.30% static
+drop and 959.2 mW, and timing across its hierarchy +14.8 ps of
+setup at SS and +6.6 ps of hold at FF.
 
 Hand-off views
 ==============
@@ -640,8 +640,8 @@ extraction and the mode's constraints with the helper, and writes them
 back with ``write_sdc``. Each budget then names the register clock pin
 that the helper chose as its ``-reference_pin``, as sign-off's own session
 does. The pin differs by corner, so each mode has a file per corner. In
-the hand-off of the top's ninth layout both modes name these pins, the
-same as sign-off's run of that layout (and as on the eighth):
+the hand-off of the top's eleventh layout both modes name these pins, the
+same as sign-off's run of that layout:
 
 .. list-table::
    :header-rows: 1
@@ -650,18 +650,18 @@ same as sign-off's run of that layout (and as on the eighth):
      - ``clk`` reference
      - ``ring_clk`` reference
    * - SS
-     - ``u_regfile.g_position[3].value[9][3]$_SDFFE_PP1P_/CLK``
-     - ``u_fifo.g_entry[12].data[17]$_DFF_P_/CLK``
+     - ``u_fifo.u_wr_gray_sync.stage[0][2]$_SDFF_PP0_/CLK``
+     - ``u_fifo.g_entry[2].data[40]$_DFF_P_/CLK``
    * - TT
-     - ``g_column[0].u_column.east_cmd_valid$_SDFF_PP0_/CLK``
-     - ``u_fifo.g_entry[12].data[26]$_DFF_P_/CLK``
+     - ``u_regfile.u_ack_sync.stage[0]$_SDFF_PP0_/CLK``
+     - ``u_fifo.g_entry[2].data[40]$_DFF_P_/CLK``
    * - FF
-     - ``g_column[1].u_column.east_cfg_data[6]$_SDFF_PP0_/CLK``
-     - ``u_fifo.g_entry[5].data[22]$_DFF_P_/CLK``
+     - ``u_merge.m_id[3]$_SDFF_PP0_/CLK``
+     - ``u_fifo.g_entry[7].data[7]$_DFF_P_/CLK``
 
 * The session runs in OpenROAD, the timer of sign-off, rather than the
-  router. The router's timer picks other ``clk`` registers at SS and FF
-  from the same extraction.
+  router, whose timer can pick other ``clk`` registers from the same
+  extraction.
 * The files are in ps, the kit's Liberty unit. They keep the project's
   clocks, uncertainty, case analysis, driving cell, loads, 5% derates and
   exceptions, and set every clock propagated. They name no file and source
@@ -670,8 +670,8 @@ same as sign-off's run of that layout (and as on the eighth):
   own session of the same mode and corner read, taken from the run's
   timing script. Sign-off's run of the seventh layout read copies of the
   kit's sequential files without the condition on the clock gates' ``CLK``
-  to ``GCLK`` fall arc, and its runs of the eighth and ninth read the
-  kit's own files. On the seventh layout, the kit's own files left the registers behind the
+  to ``GCLK`` fall arc, and its runs since the eighth read the kit's own
+  files. On the seventh layout, the kit's own files left the registers behind the
   clock gates unclocked in ``shift`` in OpenSTA, so that the key input
   registers lost their setup check and the ``ring_clk`` reference moved by
   121.9 ps at SS. The chip's timing must clock through the gates in
@@ -698,7 +698,7 @@ table has no figure, when a view or sign-off's report is missing, when a
 view names a path of this machine, when an SDC still calls the helper, and
 when sign-off's run read another top DEF than the views. The full table is
 ``work/port_slacks.txt`` beside the views. In the hand-off of the top's
-ninth layout, against sign-off's run of the top in the release run:
+eleventh layout, against sign-off's run of the top in the release run:
 
 .. list-table::
    :header-rows: 1
@@ -709,11 +709,11 @@ ninth layout, against sign-off's run of the top in the release run:
      - Largest difference (ps)
    * - ``func``
      - SS, TT, FF
-     - 428, 428, 427
+     - 428, 428, 428
      - 0.00
    * - ``shift``
      - SS, TT, FF
-     - 464, 464, 463
+     - 464, 464, 464
      - 0.00
 
 ``make check-handoff-selftest`` judges copies of the models of each mode

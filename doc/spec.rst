@@ -637,45 +637,16 @@ best, an early K0 missed the key budget by 53 ps and an early O failed hold
 at the result port.
 
 The insertion delay from the ``clk`` pin to the clock pins of every register
-of the hierarchy (62,342 registers, all five partitions included) in
-``func``, with K0 and O given apart, is as follows. The figures come from
-the clock report (``make clock-report``) on the routed top and partitions
-with the router's extraction.
+of the hierarchy (62,342 registers, all five partitions included), with K0
+and O given apart, is measured by the clock report (``make clock-report``)
+on the routed top and partitions, and given at SS, TT and FF in the
+integration notes, section Clock insertion delay.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Min (ps)
-     - Mean (ps)
-     - Max (ps)
-     - K0 mean (ps)
-     - O mean (ps)
-   * - SS
-     - 440.9
-     - 499.5
-     - 525.8
-     - 520.1
-     - 495.6
-   * - TT
-     - 325.0
-     - 370.4
-     - 397.5
-     - 379.5
-     - 365.0
-   * - FF
-     - 253.8
-     - 297.5
-     - 326.0
-     - 299.7
-     - 290.2
-
-K0 hangs on the gated branch of the trunk's north tap. It is clocked 25 ps
-after O at SS (15 ps at TT, 10 ps at FF), and 21 ps after the hierarchy's
-mean at SS, which the key input path uses. O sits 4 to 7 ps before the
-hierarchy's mean. Sign-off lists K0 as registers clocked apart for pin
-timing, so the mean arrival at the port registers is O's. The memories' clock pins are not in
-the table, since they hang on the register tree of their partition.
+K0 hangs on the gated branch of the trunk's north tap, so it is clocked
+after O and after the hierarchy's mean, which the key input path uses.
+Sign-off lists K0 as registers clocked apart for pin timing, so the mean
+arrival at the port registers is O's. The memories' clock pins are not in
+the figures, since they hang on the register tree of their partition.
 
 Power grid
 ==========
@@ -803,7 +774,9 @@ the scan outputs and the two-stage core reset) were called for by the top's
 routing and are recorded in the run record Top level first route. From the
 freeze on, every RTL change names its reason from a report, a review or a
 failing test, and CI runs coverage with the other function checks at every
-level.
+level. One change has followed: the ring slave counts a read return only
+while the core is out of reset (commit ``4720380``, for a failing case of
+the top testbench's test ``resets``). It changes the top alone.
 
 The outline is the one derived under Floorplan, and the frozen netlists
 give the same sizes. The areas at freeze are those of ``make place`` on the

@@ -15,7 +15,9 @@ the shorter period; every run below placed, repaired and routed at
 Run 3's layouts are those of release 1.1: the release run of commit
 ``0a45c08`` rebuilt all ten final DEF and GDS files of the grade from an
 empty ``build/`` with the same SHA-256, and signed off all five levels
-(``release.rst``, section Release 1.1).
+(``release.rst``, section Release 1.1). Run 4 is the top laid out again
+after the ring slave change, with run 3's partitions; its layouts are
+those of release 1.1.1.
 
 Slacks are in ps at SS with the 5% derates, setup over both modes. "Router"
 figures are the final stage's own timing; "sign-off" figures are those of
@@ -249,6 +251,59 @@ routed wires sized the bus's gates to the right target.
      - 0.666 ns
      - column 1 to column 0, ``west_ins_value[54]``
      - +62.0
+
+Run 4: the top after the ring slave change
+==========================================
+
+The ring slave now counts a read return only while the core is out of reset
+(commit ``4720380``). The top's netlist went from 9,221 to 9,216 cells, and
+the top was synthesized, placed, given its tree and routed again from an
+empty build of commit ``8d1b2c0``. The bank and the rule store are run 3's:
+their final DEF and GDS, in both revisions, have release 1.1's SHA-256.
+Commit ``3b37122``, which gives the 1.41 GHz top's delay cell trim a hold
+margin of its own on the paths short of setup, sets this grade's to its
+15 ps as before, and rebuilt the same route and final databases byte for
+byte.
+
+.. code-block:: text
+
+   hold trim: 477 of 555 delay cells swapped
+   hold trim: 241 endpoints below 50 ps of setup slack
+   hold trim: 725 of 900 delay cells swapped
+   setup repair: 111 endpoints below 50 ps, 1115 cells in their fan-in
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - Router setup slack (ps)
+     - +38.8
+     - +20.8 (``key_data[43]`` into K0)
+   * - Sign-off setup slack (ps)
+     - +40.7
+     - +25.6
+   * - Sign-off hold slack (ps)
+     - +11.2
+     - +10.7
+   * - Top's cell area (um2)
+     - 3,225.6
+     - 3,307.3
+   * - Wire length (um)
+     - 593,773
+     - 599,128
+
+Sign-off's worst setup endpoints are the merged ID (``u_merge.m_id[6]``,
++25.6 ps), the key input register (``u_key_dist.k0_data[43]``, +25.7 ps)
+and the insert bus into column 2 and the rule store's response pins, all
+within 5 ps. The router's +20.8 ps is the key input into K0 against the
+router's own reference for the port budget, which sign-off reads at
++25.7 ps. The worst hold endpoints are scan hops into column 3's gated
+insert registers at +10.7 ps (``west_ins_mask[72]``). At sign-off's 20
+worst endpoints the router agrees within 0.5 ps (``make correlate-atcam
+GRADE=1500`` on the record run). The moved figures were recorded with
+``--only slack,size,placement,routing --record`` before the release run.
 
 From 1.41 to 1.5 GHz
 ====================

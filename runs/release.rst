@@ -1,3 +1,244 @@
+=============
+Release 1.1.1
+=============
+
+Release 1.1.1 is release 1.1 with the ring slave's read return mended: a
+core reset after an odd number of completed reads set the ring ready bit
+again, so a collect during or after the reset returned the previous read's
+data with status 1 (the top testbench's test ``resets``, whose new case
+failed on release 1.1's RTL with ``collect 4 around a core reset got
+status 1 with no read in flight``). Commit ``4720380`` qualifies the
+capture with the ring domain's view of both resets. The top was laid out again in both
+grades. The first 1.41 GHz top missed hold in sign-off by 0.9 ps, and
+commit ``3b37122`` gives the route stage's delay cell trim a margin of its
+own on the paths short of setup (``top_signoff.rst``, sections Tenth run
+and Eleventh run; ``grade_1500.rst``, section Run 4).
+
+The release runs used two clones of ``3b37122``, each with the shared lock
+copied beside it and an empty home folder, on one machine (15 cores,
+47 GB):
+
+.. code-block:: text
+
+   make release-1410 SIGNOFF_WHOLE_JOBS=12 SIGNOFF_LOCK=/var/cache/atcam-signoff.lock
+   make release-1500 SIGNOFF_WHOLE_JOBS=12 SIGNOFF_LOCK=/var/cache/atcam-signoff.lock
+
+Both builds had been made in the same clones by earlier commands, which
+were stopped before their whole sign-off runs:
+
+- 1.41 GHz. A fresh clone of ``3b37122`` with an empty ``build/`` ran
+  ``make release-1410 SIGNOFF_WHOLE_JOBS=8`` from 09:27 and built every
+  level to its final layout in 17 minutes. It was stopped at 10:10 while
+  waiting for the lock.
+- 1.5 GHz. A fresh clone of ``8d1b2c0`` with an empty ``build/`` ran
+  ``make release-1500 SIGNOFF_WHOLE_JOBS=8`` from 08:26, built every level
+  and passed the bank's and the rule store's whole runs, and was stopped at
+  10:10 while waiting for the lock. The clone was then brought to
+  ``3b37122``. The stages whose inputs changed ran again (every level's
+  route stage, and the top from its clock tree on) and rebuilt the same
+  databases: the top's route database, final DEF and GDS have the SHA-256
+  that they had at ``8d1b2c0``, and the partitions' final DEF and GDS those
+  of ``runs/release_1.1_1500.sums``.
+
+In both clones a ``make signoff`` with ``SIGNOFF_FLAGS="--release
+--record"`` followed from 10:10 to 10:31. Sign-off refuses that pair
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``), so it ran no whole check. The tops' figures were
+then recorded with ``signoff run ... --only slack,size,placement,routing
+--record`` on the base and ECO tops of both grades, after ``make eco-top``
+had built the ECO revision, and committed as ``ef7b7d1`` and ``69e26f8``.
+The release runs read the figures that ``69e26f8`` holds for their levels
+in ``runs/signoff.csv``. Every stage
+was up to date when they started, so they ran the whole sign-off runs, the
+own checks, the ECO stage checks and the hand-off steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Command
+     - Started
+     - Ended
+     - Wall time
+     - Exit status
+   * - 1.41 GHz
+     - ``make release-1410``
+     - 10:40:06
+     - 13:12:34
+     - 152 minutes
+     - 0
+   * - 1.5 GHz
+     - ``make release-1500``
+     - 10:40:21
+     - 13:50:32
+     - 190 minutes
+     - 0
+
+The wall times are those of the whole sign-off runs, taken in turns, with
+the own checks and hand-off steps of each grade beside the other's runs.
+
+Verdicts
+========
+
+Every run compared its figures with ``runs/signoff.csv`` (record passed at
+every level), the lock check ran and passed at every level against the
+shared lock copied beside each clone, and ``signoff/pending`` was empty.
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore-1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-1500: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco-1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco-1500: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Static drop
+     - Cell area (um2)
+     - Power (mW)
+   * - ``atcam_bank``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,844
+     - 191.7
+   * - ``atcam_rstore``
+     - +47.8
+     - +9.1
+     - 0.50%
+     - 1,025.8
+     - 136.2
+   * - ``atcam``
+     - +63.5
+     - +11.5
+     - 1.25%
+     - 3,249.3
+     - 914.8
+   * - ``atcam_bank-eco``
+     - +26.2
+     - +7.2
+     - 1.15%
+     - 8,847
+     - 191.6
+   * - ``atcam-eco``
+     - +63.5
+     - +11.5
+     - 1.25%
+     - 3,249.3
+     - 914.4
+   * - ``atcam_bank-1500``
+     - +18.6
+     - +5.9
+     - 1.20%
+     - 8,984.7
+     - 201.7
+   * - ``atcam_rstore-1500``
+     - +15.7
+     - +9.9
+     - 0.38%
+     - 1,048.9
+     - 140.4
+   * - ``atcam-1500``
+     - +25.6
+     - +10.7
+     - 1.30%
+     - 3,307.3
+     - 959.6
+   * - ``atcam_bank-eco-1500``
+     - +18.9
+     - +5.5
+     - 1.20%
+     - 8,987.8
+     - 201.6
+   * - ``atcam-eco-1500``
+     - +25.6
+     - +10.7
+     - 1.30%
+     - 3,307.3
+     - 959.2
+
+Every level had no DRC marker in the judged rules and no router marker.
+The partitions' figures equal release 1.1's in both grades, and each ECO
+top's equal its base top's but for power. The ECO banks' goals check
+bounds cells added and resized together: 140 (1.41 GHz) and 194
+(1.5 GHz), at most 400.
+
+After the runs, the reasons of the top configurations' K0 offset were
+given the new layouts' figures (14 ps at 1.41 GHz, 23 ps at 1.5 GHz, from
+the clock reports); the runs read the earlier text, which no check judges.
+
+Layouts
+=======
+
+``make check-1410`` in the 1.41 GHz clone compared the partitions of both
+revisions with ``runs/release_1.0.1.sums``: ``all 8 layouts equal
+runs/release_1.0.1.sums``. The tops' final DEF
+and GDS of both grades and revisions, and the partitions', were then
+recorded from the two release builds into ``runs/release_1.1.1.sums`` and
+``runs/release_1.1.1_1500.sums`` by ``scripts/grade_sums.py record``. The
+two files differ from the earlier records only in the top's DEF and GDS of
+each revision. ``make check-1410`` and ``make check-1500`` compare all
+twelve layouts of a grade with them, and CI the eight that it builds.
+
+Own checks
+==========
+
+Both clones ran the recipe's own checks, each passing:
+
+.. code-block:: text
+
+   1.41 GHz grade
+   check-floorplan, check-vt, check-scan, check-selftest ("every bad input was caught"), sim-xcheck
+   PASS  atcam SLVT share 23.0% (at most 28%): 5448 SLVT, 3973 LVT, 14243 RVT of 23664 logic cells
+   FLAT TIMING PASS      func slow setup +23.2 ps, func fast hold +8.2 ps, shift fast hold +8.2 ps    (base)
+   CLOCK REPORT PASS                                                                                  (base)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps)                         (base)
+   PASS  frozen except list signoff/atcam_bank_eco.frozen.toml matches the ECO build: 29 instances (23 removed, 5 moved, 1 clock tree)
+   the ECO checks reject all three bad cases
+   the rule store is the same in both revisions (6 sources)
+   FLAT TIMING PASS      func slow setup +23.2 ps, func fast hold +8.2 ps, shift fast hold +8.2 ps    (ECO)
+   CLOCK REPORT PASS                                                                                  (ECO)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps)                         (ECO)
+   all 8 layouts equal runs/release_1.0.1.sums
+
+.. code-block:: text
+
+   1.5 GHz grade
+   check-floorplan (partition pins inside their outlines), check-vt, check-scan, check-selftest ("every bad input was caught"), sim-xcheck
+   PASS  atcam SLVT share 25.4% (at most 28%): 6602 SLVT, 5699 LVT, 13725 RVT of 26026 logic cells
+   FLAT TIMING PASS      func slow setup +15.2 ps, func fast hold +6.6 ps, shift fast hold +6.6 ps    (base)
+   CLOCK REPORT PASS                                                                                  (base)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps)                         (base)
+   PASS  frozen except list signoff/atcam_bank_eco_1500.frozen.toml matches the ECO build: 54 instances (35 removed, 18 moved, 1 clock tree)
+   the ECO checks reject all three bad cases
+   the rule store is the same in both revisions (6 sources)
+   FLAT TIMING PASS      func slow setup +14.8 ps, func fast hold +6.6 ps, shift fast hold +6.6 ps    (ECO)
+   CLOCK REPORT PASS                                                                                  (ECO)
+   HAND-OFF CHECK PASS, HAND-OFF TIMING CHECK PASS (max difference 0.00 ps)                         (ECO)
+   router against sign-off at the 20 worst endpoints, largest difference against 2.0 ps:
+   1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top), 1.4 ps (ECO bank), 0.5 ps (ECO top)
+
+The hand-off timing checks match sign-off's slack at every port to 0.00 ps
+at SS, TT and FF in both modes in both grades and revisions (428 ports a
+table in ``func``, 464 in ``shift``). Across the hierarchy the 1.5 GHz
+grade's smallest margins are the key input into K0 at SS (+15.2 ps, +14.8
+ps in the ECO revision) and hold at FF inside bank 0 (+6.6 ps in both
+modes). The shift-mode hold from ``scan_in[1]`` into bank 0, +3.6 ps in
+release 1.1, is no longer the worst. ``make check-1500`` was not part of
+the release target; the sums recorded from this build are the ones that it
+now compares.
+
+
 ===========
 Release 1.1
 ===========

@@ -715,3 +715,123 @@ which detailed routing then cleared.
      - 0
      - 3,226
      - ``release.rst``
+   * - 1.41 GHz top, tenth run (``8d1b2c0``, ring slave change)
+     - ``atcam``
+     - sign-off (FAIL: hold at FF, record)
+     - +63.6
+     - 0
+     - -0.9
+     - 3 edges
+     - 0
+     - 3,248
+     - ``top_signoff.rst``
+   * - 1.5 GHz run 4, top (``8d1b2c0``, ring slave change)
+     - ``atcam``
+     - sign-off, slack check (record run)
+     - +25.6
+     - 0
+     - +10.7
+     - 3 edges
+     - 0
+     - 3,307
+     - ``grade_1500.rst``
+   * - release 1.1.1 (``3b37122``), 1.41 GHz bank
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,844
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.41 GHz rule store
+     - ``atcam_rstore``
+     - sign-off (PASS, release bars)
+     - +47.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,026
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.41 GHz top
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +63.5
+     - 0
+     - +11.5
+     - 3 edges
+     - 0
+     - 3,249
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.41 GHz bank ECO
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,847
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.41 GHz top ECO
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +63.5
+     - 0
+     - +11.5
+     - 3 edges
+     - 0
+     - 3,249
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.5 GHz bank
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +18.6
+     - 0
+     - +5.9
+     - 1 edge
+     - 0
+     - 8,985
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.5 GHz rule store
+     - ``atcam_rstore``
+     - sign-off (PASS, release bars)
+     - +15.7
+     - 0
+     - +9.9
+     - 12 edges
+     - 0
+     - 1,049
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.5 GHz top
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +25.6
+     - 0
+     - +10.7
+     - 3 edges
+     - 0
+     - 3,307
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.5 GHz bank ECO
+     - ``atcam_bank``
+     - sign-off (PASS, release bars)
+     - +18.9
+     - 0
+     - +5.5
+     - n/r
+     - 0
+     - 8,988
+     - ``release.rst``
+   * - release 1.1.1 (``3b37122``), 1.5 GHz top ECO
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +25.6
+     - 0
+     - +10.7
+     - 3 edges
+     - 0
+     - 3,307
+     - ``release.rst``

@@ -517,3 +517,103 @@ at +10.1 ps. The 30 ps allowance for the router's extraction was measured
 on this one layout. A layout whose long wires or trunk chains differ may
 need another figure, and the route stage cannot see sign-off's extraction
 to check it.
+
+Tenth run: the ring slave change
+================================
+
+The ring slave now counts a read return only while the core is out of
+reset (commit ``4720380``), which changes the top's netlist by 13 cells
+(9,202 to 9,215 synthesized), so the top was synthesized, placed, given its
+tree and routed again in both grades. The partitions are unchanged: their
+final DEF and GDS equal release 1.0.1's sums. The 1.41 GHz top of commit
+``8d1b2c0`` routed with +51.1 ps of setup and +10.9 ps of hold at the
+router, and its whole sign-off run failed on hold at FF, in ``func`` and in
+``shift``:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 430 s
+         fail hold/func/FF: -0.000895 ns (at least 0), g_column[3].u_column.east_ack_slot[17]$_SDFF_PP0_/QN to g_column[3].u_column.west_ins_value[17]$_DFF_P_/SI; 1 of 9886 endpoints miss
+   PASS  drc          3 of 3 items passed, 1777 s
+   FAIL  record       17 of 18 items passed, 0 s
+         fail setup_slack_ns: 0.063637, recorded as 0.019561 (within 0.0142)
+
+The path is a scan hop from the free register branch of column 3 into the
+gated insert registers, whose clock arrives 165 ps later at FF. Four more
+endpoints of those registers kept under 2 ps (``west_ins_mask[41]``,
+``[40]``, ``west_ins_value[49]`` and ``west_ins_mask[7]``). The route
+stage's delay cell trim had sized the path's last delay cell down to 25.2 ps
+of hold on the router's extraction, its margin, and the router still read
+the level at +10.9 ps of hold after routing. Sign-off's extraction reads
+these paths about 26 ps worse for hold, as it reads the insert bus into
+column 2 about 30 ps worse for setup (Ninth run).
+
+The trim now keeps a margin of its own on the paths into endpoints short of
+setup (``hold_trim_setup_margin``): 55 ps at the 1.41 GHz top, the 25 ps
+margin and the 30 ps allowance, while the key inputs keep 25 ps. The
+1.5 GHz grade extracts as sign-off does and keeps its 15 ps on both, so its
+top routes as before (its route and final databases are byte-identical
+with and without the change).
+
+Eleventh run: hold margin on the trimmed scan paths
+===================================================
+
+The route log of commit ``3b37122`` reads:
+
+.. code-block:: text
+
+   hold trim: 555 of 641 delay cells swapped
+   hold trim: 100 endpoints below 50 ps of setup slack
+   hold trim: 402 of 527 delay cells swapped
+
+against 429 of 527 on the paths short of setup in the tenth run. Sign-off's
+slack check on the layout, and its whole run in the release run of
+1.1.1 (release record, section Release 1.1.1), which passed every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.709 setup_slack_ns=0.063515 hold_slack_ns=0.011528
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth run
+     - Tenth run
+     - Eleventh run
+   * - Router setup slack (ps)
+     - +47.0
+     - +51.1
+     - +50.7
+   * - Router hold slack (ps)
+     -
+     - +10.9
+     - +10.9
+   * - Sign-off setup slack (ps)
+     - +19.6
+     - +63.6
+     - +63.5
+   * - Sign-off hold slack (ps)
+     - +10.1
+     - -0.9
+     - +11.5
+   * - Top's cell area (um2)
+     - 3,302.2
+     - 3,248.1
+     - 3,249.3
+   * - Wire length (um)
+     - 600,844
+     - 592,163
+     - 592,161
+
+The worst hold endpoints are now scan hops into column 3's and column 0's
+registers at +11.5 to +11.9 ps (``west_ins_value[33]``, ``west_ins_mask[51]``,
+``west_sts_rdata[10]``). The worst setup path is the merge, from bank 1's
+R1 register into the merged ID (``u_merge.r1_id[1][0]`` to
+``u_merge.m_id[12]``), at +63.5 ps. The insert bus between columns, the
+ninth run's worst at +19.6 ps, now meets setup by +76.2 ps at worst (into
+``g_column[3].u_column.west_ins_value[109]``). The moved figures (setup and hold slack,
+cell area, wire length and synthesized cells) were recorded with
+``--only slack,size,placement,routing --record`` on this layout before the
+release run.

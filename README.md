@@ -22,48 +22,62 @@ outcome wherever requests meet). The review of the plan is in
 
 ## Status
 
-Release 1.1 is commit `0a45c08`. Both grades were built from empty
-`build/` folders and signed off at every level of both revisions by
-`make release-1410` and `make release-1500` (with `SIGNOFF_WHOLE_JOBS=8`)
-in two fresh clones of that commit, run side by side and taking turns at
-the whole sign-off runs through one lock file (`SIGNOFF_LOCK`), in 145 and
-181 minutes. Both ended with exit status 0: SIGNOFF PASS with the release
-bars at all ten levels, `signoff/pending` empty, every own check and both
-grades' hand-off checks passing (`runs/release.rst`, section Release 1.1).
-`make release` runs the same two targets one after the other, which would
-take about 4 hours 45 minutes; it was not run as one command for this
-release.
+Release 1.1.1 is release 1.1 with one fault of the ring slave mended. A
+core reset after an odd number of completed reads set the ring ready bit
+again, so a collect during or after the reset returned the previous read's
+data with status 1. The ring slave now counts a read return only while the
+core is out of reset (commit `4720380`). The change is in the top alone:
+the top of each grade was synthesized and laid out again, and the 1.41 GHz
+top's delay cell trim keeps a larger hold margin on the scan paths that
+sign-off's extraction reads worse than the router's
+(`runs/top_signoff.rst`, sections Tenth run and Eleventh run;
+`runs/grade_1500.rst`, section Run 4). The banks and the rule store are
+unchanged in both grades and both revisions.
+
+Both grades were built from empty `build/` folders in two clones, the
+1.5 GHz one begun at `8d1b2c0` and brought to `3b37122`, which rebuilt the
+same layouts. At `3b37122` they were signed off at every level of both
+revisions by `make release-1410` and `make release-1500` (with
+`SIGNOFF_WHOLE_JOBS=12`), side by side and taking turns at the whole
+sign-off runs through one lock file (`SIGNOFF_LOCK`). The tops' moved figures had been recorded in
+`runs/signoff.csv` by sign-off's own `--record` on the same layouts
+(commits `ef7b7d1` and `69e26f8`), and the release runs read that record.
+Both ended with exit status 0: SIGNOFF PASS with the release bars at all
+ten levels, `signoff/pending` empty, every own check and both grades'
+hand-off checks passing (`runs/release.rst`, section Release 1.1.1). `make release`
+runs the same two targets one after the other; it was not run as one
+command for this release.
 
 The block comes in two speed grades of the same function, pins and
 outline (`doc/integration.rst`, section 1.5 GHz grade):
 
-- **1.41 GHz grade (release 1.0.1's layouts).** SIGNOFF PASS at
-  `atcam_bank`, `atcam_rstore` and `atcam` (base) and at `atcam_bank-eco`
-  and `atcam-eco` (ECO). The grade is frozen: its RTL, constraints and
-  scripts build release 1.0.1's (commit `c00e0a7`) final DEF and GDS at
-  every level of both revisions byte for byte, which `make check-1410`
-  compares with the sums recorded from a build of `c00e0a7`
-  (`runs/release_1.0.1.sums`); all twelve were equal in the release run,
-  and CI compares the eight that it builds.
-- **1.5 GHz grade (new in release 1.1).** `make ... GRADE=1500` builds it
-  in `build/1500` from its own constraints (`constraints/1500`, clk at
-  0.666 ns and the partition budgets derived again) and settings
-  (`flow/grades/1500`), with no RTL change. SIGNOFF PASS at
-  `atcam_bank-1500`, `atcam_rstore-1500` and `atcam-1500` (base) and at
-  `atcam_bank-eco-1500` and `atcam-eco-1500` (ECO); its layouts are those
-  of the development build's run 3 (`runs/grade_1500.rst`), byte for byte.
-  Its stages extract the routed layouts as sign-off does, and the router's
+- **1.41 GHz grade.** SIGNOFF PASS at `atcam_bank`, `atcam_rstore` and
+  `atcam` (base) and at `atcam_bank-eco` and `atcam-eco` (ECO). The
+  partitions of both revisions are release 1.0.1's (commit `c00e0a7`) byte
+  for byte, and the grade's RTL, constraints and scripts changed only for
+  the top. `make check-1410` compares all twelve final DEF and GDS with the
+  sums recorded from the release 1.1.1 build (`runs/release_1.1.1.sums`),
+  whose bank, rule store and ECO bank sums are those of
+  `runs/release_1.0.1.sums`; CI compares the eight that it builds.
+- **1.5 GHz grade.** `make ... GRADE=1500` builds it in `build/1500` from
+  its own constraints (`constraints/1500`, clk at 0.666 ns and the
+  partition budgets derived again) and settings (`flow/grades/1500`).
+  SIGNOFF PASS at `atcam_bank-1500`, `atcam_rstore-1500` and `atcam-1500`
+  (base) and at `atcam_bank-eco-1500` and `atcam-eco-1500` (ECO). Its
+  partitions are release 1.1's byte for byte, and `make check-1500`
+  compares all twelve layouts with `runs/release_1.1.1_1500.sums`. Its
+  stages extract the routed layouts as sign-off does, and the router's
   slack at each level's 20 worst sign-off endpoints agreed with sign-off's
   within 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top), 1.4 ps (ECO
   bank) and 0.5 ps (ECO top) in the release run.
 
 CI (`make ci`) builds both grades side by side to detailed routing at full
 size, with early sign-off, the layout checks, the ECO stage and both
-equivalence proofs, then compares the 1.41 GHz layouts with release
-1.0.1's and the 1.5 GHz layouts with release 1.1's
-(`runs/release_1.1_1500.sums`). It passed on a fresh clone of commit
-`0a9e9e6` with an empty home folder in 38 minutes (8 of 8 layouts equal
-in each grade).
+equivalence proofs, then compares both grades' layouts with release
+1.1.1's (`runs/release_1.1.1.sums`, `runs/release_1.1.1_1500.sums`). It
+last ran locally on a fresh clone of commit `0a9e9e6` with an empty home
+folder, where it passed in 38 minutes against release 1.0.1's and 1.1's
+sums; it was not run locally on the release 1.1.1 commits.
 
 Releases 1.0 (commit `cfc63dd`) and 1.0.1 (commit `c00e0a7`) are kept in
 `runs/release.rst`. From 1.0 to 1.0.1:
@@ -100,7 +114,10 @@ Releases 1.0 (commit `cfc63dd`) and 1.0.1 (commit `c00e0a7`) are kept in
 minutes at eight jobs, release 1.0.1 153 minutes at eight jobs (its
 first run, of `2d5597a`, 139 minutes beside a CI run), and release 1.1 145
 minutes (1.41 GHz grade) and 181 minutes (1.5 GHz grade) at eight jobs,
-side by side with one whole sign-off run at a time.
+side by side with one whole sign-off run at a time. Release 1.1.1's runs
+took 152 minutes (1.41 GHz grade) and 190 minutes (1.5 GHz grade) at
+twelve jobs, side by side, from builds already made
+(`runs/release.rst`, section Release 1.1.1).
 
 The two revisions differ only in the bank's allocator:
 
@@ -125,46 +142,46 @@ freeze).
 
 ### 1.41 GHz grade
 
-Figures are those of the release 1.1 run (the same as release 1.0.1's)
-unless a run record is named.
+Figures are those of the release 1.1.1 run unless a run record is named.
+The partitions' figures are the same as in releases 1.0.1 and 1.1.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +19.6 ps (top); flat +23.2 ps | +26.2 ps (bank), +19.6 ps (top); flat +23.2 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
-| Hold at FF | met | +7.2 ps (bank), +9.1 ps (rule store), +10.1 ps (top); flat +8.2 ps | +7.2 ps (bank), +10.1 ps (top); flat +8.2 ps | same runs |
+| Core clock at SS, 0.63 V, 100 C | 0.709 ns | sign-off setup slack +26.2 ps (bank), +47.8 ps (rule store), +63.5 ps (top); flat +23.2 ps | +26.2 ps (bank), +63.5 ps (top); flat +23.2 ps | `runs/release.rst`, `runs/top_signoff.rst`, `runs/eco_bank.rst` |
+| Hold at FF | met | +7.2 ps (bank), +9.1 ps (rule store), +11.5 ps (top); flat +8.2 ps | +7.2 ps (bank), +11.5 ps (top); flat +8.2 ps | same runs |
 | Key-to-result latency | 18 cycles or less | 13 cycles | 13 cycles | sign-off bench |
 | Searches per key, migration included | 100% | 100% | 100% | sign-off bench |
 | Full-bank rehash | 2,200 cycles or less | 565 cycles (upper bound) | 565 cycles | sign-off bench |
 | Insert loop setup slack, routed bank | 50 ps or more | +91.8 ps (sign-off's extraction), +80.2 ps (the router's) | +107.8 ps, +96.8 ps | `doc/insert_loop.rst` |
 | ECO cells added or resized per bank | 400 or less each | | 49 added, 91 resized | `runs/eco_bank.rst` |
 | ECO instances moved | 3% or less | | 5 (0.01%) | `runs/eco_bank.rst` |
-| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 21.4% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
+| SLVT share of cells | 28% or less per level | 4.3% (bank), 18.6% (rule store), 23.0% (top) | 4.5% (bank) | `make check-vt`, `runs/eco_bank.rst` |
 | Static IR drop | 1.5% per level (3% per rail shared) | 1.15% (bank), 0.50% (rule store), 1.25% (top) | 1.15% (bank), 1.25% (top) | sign-off runs |
 | Starting utilization | bank 62%, rule store 64% | 62%, 63.8% (340 x 116 um) | same | `runs/floorplan.rst`, `runs/rstore_signoff.rst` |
 | Channels between partitions | 12 um or less | 10 um | same | `runs/floorplan.rst` |
 | Outline | strip of about 6.5:1 | 1,066 x 166 um (6.4:1) | same | `runs/floorplan.rst` |
-| Cells | about 293,000 placed | about 248,000 placed: 53,813 per bank, 7,245 in the rule store, 25,981 of the top's own (the plan's estimate was high; nothing is padded) | about 248,000 | `runs/sizing.rst`, `runs/runs.rst` |
+| Cells | about 293,000 placed | about 246,000 placed: 53,813 per bank, 7,245 in the rule store, 23,664 of the top's own (the plan's estimate was high; nothing is padded) | about 246,000 | `runs/sizing.rst`, `runs/runs.rst` |
 
 ### 1.5 GHz grade
 
-Figures are those of the release 1.1 run, whose layouts are the
-development build's run 3 (`runs/grade_1500.rst`), unless a run record is
-named. Targets that the table leaves out are those of the 1.41 GHz grade,
+Figures are those of the release 1.1.1 run, whose layouts are the
+development build's run 3 with run 4's top (`runs/grade_1500.rst`), unless
+a run record is named. Targets that the table leaves out are those of the 1.41 GHz grade,
 with the same results or those in `runs/grade_1500.rst`.
 
 | Target | Specification | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +40.7 ps (top); flat +23.4 ps | +18.9 ps (bank), +40.7 ps (top); flat +22.6 ps | `runs/release.rst`, `runs/grade_1500.rst` |
-| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +11.2 ps (top); flat +6.6 ps (func), +3.6 ps (shift) | +5.5 ps (bank), +11.2 ps (top); flat +6.6 ps (func), +3.6 ps (shift) | same |
+| Core clock at SS, 0.63 V, 100 C | 0.666 ns | sign-off setup slack +18.6 ps (bank), +15.7 ps (rule store), +25.6 ps (top); flat +15.2 ps | +18.9 ps (bank), +25.6 ps (top); flat +14.8 ps | `runs/release.rst`, `runs/grade_1500.rst` |
+| Hold at FF | met | +5.9 ps (bank), +9.9 ps (rule store), +10.7 ps (top); flat +6.6 ps (func and shift) | +5.5 ps (bank), +10.7 ps (top); flat +6.6 ps (func and shift) | same |
 | Key-to-result latency, searches, rehash | as at 1.41 GHz | 13 cycles, 100%, 601 cycles | same bench | sign-off bench |
 | Router against sign-off, 20 worst endpoints | within 2 ps | 1.1 ps (bank), 0.4 ps (rule store), 0.5 ps (top) | 1.4 ps (bank), 0.5 ps (top) | `make correlate GRADE=1500` |
 | Insert loop setup slack, routed bank | 50 ps or more | +109.2 ps | +103.1 ps | `doc/insert_loop.rst` |
 | ECO cells added or resized per bank | 400 or less together | | 194 (65 added, 129 resized) | `runs/grade_1500.rst` |
 | ECO instances moved | 3% or less | | 18 (0.03%) | `runs/grade_1500.rst` |
-| SLVT share of cells | 28% or less per level | 4.1% (bank), 21.2% (rule store), 22.5% (top) | 4.3% (bank) | `make check-vt GRADE=1500` |
+| SLVT share of cells | 28% or less per level | 4.1% (bank), 21.2% (rule store), 25.4% (top) | 4.3% (bank) | `make check-vt GRADE=1500` |
 | Static IR drop | 1.5% per level | 1.20% (bank), 0.38% (rule store), 1.30% (top) | 1.20% (bank), 1.30% (top) | sign-off runs |
 | Partition pins inside their outlines | every pin | bank and rule store, held by `make check-floorplan GRADE=1500` | same | `make check-pins-selftest` |
-| 1.41 GHz layouts unchanged | release 1.0.1's, byte for byte | 12 of 12 equal (release 1.1 run) | | `make check-1410` |
+| 1.41 GHz partitions unchanged | release 1.0.1's, byte for byte | 8 of 8 equal (release 1.1.1 run) | | `make check-1410` |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates. Flat timing (`make flat-timing`, `make flat-timing-eco`) reads
@@ -172,29 +189,35 @@ every level's final netlist and extraction.
 
 ## Open items and known weaknesses
 
-- Release 1.1 was made by one release run per grade, side by side from
-  two fresh clones of one commit, not by one `make release`. The two-grade
+- Releases 1.1 and 1.1.1 were each made by one release run per grade,
+  side by side in two clones, not by one `make release`. The two-grade
   target last ran whole on `6a9e9b4`, where the 1.41 GHz ECO bank's record
   check failed on a figure missing from `runs/signoff.csv` and the run was
-  stopped (`runs/release.rst`, section Stopped run of `6a9e9b4`).
-- The smallest margin of the 1.5 GHz grade is the shift-mode hold at FF
-  from `scan_in[1]` into bank 0's first scan flop across the hierarchy,
-  +3.6 ps (+12.3 ps at 1.41 GHz); the func-mode hold there is +6.6 ps.
-- In the 1.41 GHz grade, as released, the router's extraction reads some
-  of the top's long wires faster than sign-off's: the insert mask bus from
-  column 3 to column 2 by 30 ps, most of it on the launching column's clock
-  trunk. The route stage's setup repair allows for that with a fixed 30 ps
-  over the top's 20 ps margin, a figure measured on the ninth layout alone.
-  The top meets setup by +19.6 ps in sign-off, against +47.0 ps at the
-  router. The 1.5 GHz grade extracts as sign-off does and has no allowance.
+  stopped (`runs/release.rst`, section Stopped run of `6a9e9b4`). In
+  release 1.1.1 the builds were started by earlier commands in the same
+  clones, and the 1.5 GHz build began at `8d1b2c0` (`runs/release.rst`,
+  section Release 1.1.1).
+- The smallest setup margin across the 1.5 GHz hierarchy is the key input
+  into K0 at SS, +15.2 ps (`key_data[43]`, against the hierarchy's mean
+  clock arrival; +14.8 ps in the ECO revision); the top's own sign-off
+  reads +25.7 ps there. The key
+  inputs keep delay cells trimmed to a 15 ps hold margin, against 25 ps at
+  1.41 GHz. Hold across the hierarchy is +6.6 ps in both modes at FF,
+  inside bank 0.
+- In the 1.41 GHz grade the router's extraction and sign-off's disagree on
+  the top's long wires and gated clock branches by up to about 30 ps. The
+  route stage allows for that with fixed figures: its setup repair aims at
+  50 ps (the top's 20 ps margin and 30 ps, measured on the ninth layout),
+  and its delay cell trim keeps 55 ps of hold on the paths short of setup
+  (25 ps and 30 ps, after the tenth layout missed hold by 0.9 ps in
+  sign-off). On the eleventh layout sign-off reads +63.5 ps of setup and
+  +11.5 ps of hold, against +50.7 ps and +10.9 ps at the router. The
+  1.5 GHz grade extracts as sign-off does and has no allowance.
 - The 1.5 GHz bank keeps the flow's clock tree for its memories: they are
   clocked 2.8 ps before the way-hit registers, and the memory read meets
   setup by 36.0 ps, so an earlier memory clock, the plan's lever, was not
   needed and was not tried (`runs/grade_1500.rst`, section Bank memory
   clocks).
-- The 1.5 GHz top's key inputs keep delay cells trimmed to a 15 ps hold
-  margin, against 25 ps at 1.41 GHz; the key path is the top's worst in
-  both the top's sign-off and the timing across the hierarchy.
 - The bank bench's random runs other than the crowd run draw some stimulus
   in an order that depends on the simulator, so one seed can give another
   run in the day-to-day simulator than in sign-off's.
@@ -204,7 +227,7 @@ every level's final netlist and extraction.
 - The hand-off Liberty models are nominal (the memories' derate is not in
   them). The hand-off constraints and their check read the cell Liberty
   that sign-off's own session read, which on the seventh layout were copies
-  of the kit's sequential files and on the eighth and ninth the kit's own. OpenSTA
+  of the kit's sequential files and since the eighth the kit's own. OpenSTA
   left the registers behind the clock gates unclocked in `shift` with the
   kit's own files on the seventh layout (`doc/integration.rst`, section
   Hand-off views).
