@@ -677,8 +677,9 @@ Requests that meet
      - FIFO entries, a command in progress and every rule are lost. The ring
        domain keeps its overflow flag, ready bit and read data.
    * - A ring reset in mid-transfer
-     - FIFO entries, words on the ring and the read data are lost. The core
-       keeps its registers, rules and any command in progress.
+     - FIFO entries, the ring words that the reset ignores (section Ring
+       reset alone) and the read data are lost. The core keeps its
+       registers, rules and any command in progress.
 
 ECO revision
 ============
