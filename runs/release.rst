@@ -239,6 +239,84 @@ the release target; the sums recorded from this build are the ones that it
 now compares.
 
 
+Rebuilt from empty folders
+==========================
+
+Release 1.1.1 was then built and signed off again from nothing, at
+``696699b``, whose design, constraints and scripts are those of
+``3b37122`` (the commits between them change records, documents, the
+sums, the grade checks and the text of the top configurations' K0
+reasons). Two fresh clones of ``696699b``, each with an empty ``build/``,
+an empty home folder and the shared lock copied beside it, on the same
+machine (15 cores, 47 GB), ran one command each and nothing else:
+
+.. code-block:: text
+
+   make release-1410 SIGNOFF_WHOLE_JOBS=12 SIGNOFF_LOCK=/var/cache/atcam-signoff.lock
+   make release-1500 SIGNOFF_WHOLE_JOBS=12 SIGNOFF_LOCK=/var/cache/atcam-signoff.lock
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Command
+     - Started
+     - Ended
+     - Wall time
+     - Exit status
+   * - 1.41 GHz
+     - ``make release-1410``
+     - 14:58:13
+     - 18:07:25
+     - 189 minutes
+     - 0
+   * - 1.5 GHz
+     - ``make release-1500``
+     - 14:58:15
+     - 18:49:38
+     - 231 minutes
+     - 0
+
+The wall times include the synthesis and layout of every level of both
+revisions (the 1.41 GHz bank's whole sign-off passed 27 minutes after the
+start) and each grade's waits for the lock. Both runs gave SIGNOFF PASS
+with the release bars at all ten levels, with the lock and record checks
+passing at every level and ``signoff/pending`` empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS atcam_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam_rstore-1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-1500: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atcam_bank-eco-1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atcam-eco-1500: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every ``figures:`` line that the ten sign-off runs printed equals, to the
+last digit, the one of the same level in the release runs above (bench,
+size, power, slack and counts), so the table in section Verdicts stands
+for both. The own checks, the ECO checks, the hand-off checks and the
+router-against-sign-off comparison gave the figures listed in section Own
+checks again: flat timing +23.2/+8.2/+8.2 ps (1.41 GHz, both revisions),
++15.2/+6.6/+6.6 ps (1.5 GHz base) and +14.8/+6.6/+6.6 ps (1.5 GHz ECO);
+largest router difference 1.1, 0.4, 0.5, 1.4 and 0.5 ps. The only FAIL
+lines in either log are the self-tests' bad inputs, each followed by its
+``caught`` line. The layouts are the same bytes:
+
+.. code-block:: text
+
+   make check-1410  (in the release run)      all 12 layouts equal runs/release_1.1.1.sums
+   make check-1500  (after the release run)   all 12 layouts equal runs/release_1.1.1_1500.sums
+
+``make release`` runs the two targets one after the other. Without the
+waits for the lock each grade would take less than above, but one such
+command would still take over five hours on this machine, and it was not
+run.
+
 ===========
 Release 1.1
 ===========

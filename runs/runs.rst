@@ -835,3 +835,23 @@ which detailed routing then cleared.
      - 0
      - 3,307
      - ``release.rst``
+   * - release 1.1.1 rebuilt from empty folders (``696699b``), 1.41 GHz, all five levels (top shown)
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +63.5
+     - 0
+     - +11.5
+     - 3 edges
+     - 0
+     - 3,249
+     - ``release.rst``
+   * - release 1.1.1 rebuilt from empty folders (``696699b``), 1.5 GHz, all five levels (top shown)
+     - ``atcam``
+     - sign-off (PASS, release bars)
+     - +25.6
+     - 0
+     - +10.7
+     - 3 edges
+     - 0
+     - 3,307
+     - ``release.rst``

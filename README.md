@@ -44,9 +44,18 @@ sign-off runs through one lock file (`SIGNOFF_LOCK`). The tops' moved figures ha
 (commits `ef7b7d1` and `69e26f8`), and the release runs read that record.
 Both ended with exit status 0: SIGNOFF PASS with the release bars at all
 ten levels, `signoff/pending` empty, every own check and both grades'
-hand-off checks passing (`runs/release.rst`, section Release 1.1.1). `make release`
-runs the same two targets one after the other; it was not run as one
-command for this release.
+hand-off checks passing (`runs/release.rst`, section Release 1.1.1).
+
+Release 1.1.1 was then built and signed off again from nothing at
+`696699b` (the same design, constraints and scripts as `3b37122`): two
+fresh clones with empty `build/` and home folders ran `make release-1410`
+and `make release-1500` side by side, and nothing before them. Both exited
+0 (189 and 231 minutes), with SIGNOFF PASS and the release bars at all ten
+levels, every sign-off figure equal to the runs above, and all twelve
+layouts of each grade equal to their sums (`make check-1410`,
+`make check-1500`; `runs/release.rst`, section Rebuilt from empty
+folders). `make release` runs the same two targets one after the other;
+it was not run as one command.
 
 The block comes in two speed grades of the same function, pins and
 outline (`doc/integration.rst`, section 1.5 GHz grade):
@@ -193,10 +202,11 @@ every level's final netlist and extraction.
   side by side in two clones, not by one `make release`. The two-grade
   target last ran whole on `6a9e9b4`, where the 1.41 GHz ECO bank's record
   check failed on a figure missing from `runs/signoff.csv` and the run was
-  stopped (`runs/release.rst`, section Stopped run of `6a9e9b4`). In
-  release 1.1.1 the builds were started by earlier commands in the same
-  clones, and the 1.5 GHz build began at `8d1b2c0` (`runs/release.rst`,
-  section Release 1.1.1).
+  stopped (`runs/release.rst`, section Stopped run of `6a9e9b4`). Release
+  1.1.1 was then rebuilt at `696699b` from empty folders by one command a
+  grade, with the same layouts and figures (`runs/release.rst`, section
+  Rebuilt from empty folders); one command for both grades would take over
+  five hours here.
 - The smallest setup margin across the 1.5 GHz hierarchy is the key input
   into K0 at SS, +15.2 ps (`key_data[43]`, against the hierarchy's mean
   clock arrival; +14.8 ps in the ECO revision); the top's own sign-off
